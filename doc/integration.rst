@@ -1,0 +1,101 @@
+Occupancy monitor integration notes
+===================================
+
+The chip carries 16 occupancy monitors, one for each pipe. Each is the same hard block, ``occupancy_monitor``,
+and each needs a ``config_node_id`` strap that no other node on its management ring shares. These
+notes give what pipe assembly must provide and what it gets back. The port behaviour is in *Occupancy monitor
+interface* and the design in *Occupancy monitor specification*.
+
+Clocks and resets
+-----------------
+
+============================  =====  =========  =========  =============  ======================================
+Port                          Side   ``func``   ``shift``  Setup / hold   Notes
+============================  =====  =========  =========  =============  ======================================
+``core_clk``                  south  800 MHz    100 MHz    38 ps / 10 ps  the pipe's packet clock
+``telemetry_clk``             east   400 MHz    100 MHz    75 ps / 10 ps  asynchronous to ``core_clk``
+``core_rst_n``                south                                       active low, asynchronous assertion
+``telemetry_rst_n``           east                                        active low, asynchronous assertion
+============================  =====  =========  =========  =============  ======================================
+
+Setup and hold are the clock uncertainties that sign-off uses. Each reset must be held low for at least 10 ns with both clocks running, which is 8 core cycles and 4 telemetry cycles. The two resets can be
+asserted alone, together or overlapping, in any order. After ``core_rst_n`` rises the block spends 128 core
+cycles on its initialization pass and raises ``delta_ready`` when it ends. Ring traffic must not pass any node
+that is in core reset, because that node drops all words.
+
+During scan shift both resets must be held high, because the reset synchronizers are not on a chain.
+
+Port budgets
+------------
+
+The budgets are the specification's. They are the delays outside the block, measured from the mean arrival of
+the clock at the block's port registers rather than from the clock pin. Sign-off assumes a BUFx4_ASAP7_75t_L
+driving each input and 5 fF on each output.
+
+========================================  ======  =========  =========  =========
+Interface                                 Side    Clock      Input      Output
+========================================  ======  =========  =========  =========
+delta lanes and ``delta_ready``           west    core       560 ps     625 ps
+events                                    east    core                  625 ps
+configuration ring                        south   core       500 ps     500 ps
+snapshot stream                           east    telemetry  1,000 ps   1,000 ps
+every port in ``shift``                           both       2.5 ns     2.5 ns
+========================================  ======  =========  =========  =========
+
+No budget was given for ``delta_ready``, so it is held to the events' 625 ps and driven straight from a flop.
+Each input goes to a register and each output leaves one, so no combinational path crosses the block.
+
+Pins and keep-out
+-----------------
+
+========  ===========  =====================================================================================
+Side      Layers       Pins
+========  ===========  =====================================================================================
+west      M4, M6       delta lanes in lane order, lane 0 to the north and lane 7 to the south, ``delta_ready``
+east      M4, M6       events, snapshot stream, ``telemetry_clk``, ``telemetry_rst_n``
+south     M5, M7       configuration ring, ``config_node_id``, test ports, ``core_clk``, ``core_rst_n``
+north                  none
+========  ===========  =====================================================================================
+
+East pins lie beside the southeast zone and between the histogram macros and the keep-out, and not on the
+keep-out's edge. The keep-out is a square in the northeast corner with a side of a fifth of the block height
+(about 28 um in the first estimate) for the pipe's thermal and process monitor. It holds no cells of the block
+and no block wiring on M1 to M5. Block signals stay on M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+The block has rails on M1 and M2, straps on M5, M6 and M7, and a dense mesh on M8 and M9. The chip feeds it on
+M9. Static IR drop is judged with feed points on an assumed bump grid of 40 um for each rail on M9. If the
+chip's bumps or its grid above the block differ, the IR drop must be rerun with the chip's feed points.
+
+The block's limit is 3% on each rail, measured from its M9 feed points. Drops add through the hierarchy, so the
+3% is the block's share only, and the bumps, the package and any chip grid above M9 must fit in the chip's own
+part of its budget. Each SRAM macro is assumed to draw 1.2 mW (24 macros, 28.8 mW). Power figures from the
+project's own macro models are estimates.
+
+Scan
+----
+
+There are 24 chains of at most 1,000 flops each. Chains 0 to 22 are clocked by ``core_clk`` and chain 23 by
+``telemetry_clk``. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i`` and sit on the south side. In
+``shift`` both clocks run at 10 ns and ``scan_enable`` and ``test_mode`` are held high. In functional operation
+both are 0. The test enable of each clock gate is ``scan_enable | test_mode``, so the gates pass the clock
+during shift.
+
+Hand-off views
+--------------
+
+=========  ===============================================================================================
+View       Content
+=========  ===============================================================================================
+GDS        the routed block with its macros
+LEF        abstract with pins, obstructions and the keep-out
+Liberty    one model for each sign-off corner (slow SS 0.63 V 100 C, fast FF), each written in its own session
+netlist    the final Verilog netlist with scan
+SPEF       parasitics of the final routing for each corner
+SDC        constraints for ``func`` and ``shift``
+macro map  which macro instance holds which queue bank and histogram bank (see *Memory release note*)
+=========  ===============================================================================================
+
+The Makefile builds all views from the one signed-off build.
