@@ -1,0 +1,21 @@
+// Behavioural model of the kit flop with asynchronous set and reset, inverted output
+module DFFASRHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+
+  // RESETN low forces QN high and SETN low forces it low
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!RESETN) begin
+      QN <= 1'b1;
+    end else if (!SETN) begin
+      QN <= 1'b0;
+    end else begin
+      QN <= ~D;
+    end
+  end
+
+endmodule
