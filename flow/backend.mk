@@ -1,0 +1,68 @@
+# Back end of occupancy_monitor: clock tree, routing, finish, ECO, hand-off views and sign-off
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend_procs.tcl constraints/func.sdc constraints/crossings.sdc
+VIEW_CORNERS   := slow typical fast
+VIEWS          := $(BUILD)/views
+SIGNOFF_OUT    := build/signoff/$(DESIGN)
+
+.PHONY: cts grt route final eco views signoff checks
+
+# Clock tree and repair at the slow and fast corners
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
+
+# Global route and its repair
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/route_global.tcl $(BACKEND_COMMON)
+	$(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/route_global.tcl
+
+# Detailed route and fill
+route: $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COMMON)
+	$(OPENROAD) -log $(BUILD)/logs/5_2_route.log flow/route_detail.tcl
+
+# Final database, DEF, netlist, parasitics, GDS and picture
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py \
+                      $(BACKEND_COMMON)
+	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
+
+# Timing ECO on the routed database
+eco: $(BUILD)/7_eco.gds
+$(BUILD)/7_eco.gds: $(BUILD)/6_final.gds flow/eco.tcl flow/stream_gds.py $(BACKEND_COMMON)
+	$(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+
+# Hand-off views; each corner's Liberty comes from a session of its own
+views: $(VIEWS)/.done
+$(VIEWS)/.done: $(BUILD)/7_eco.gds flow/views.tcl $(BACKEND_COMMON)
+	mkdir -p $(VIEWS)
+	$(OPENROAD) -log $(BUILD)/logs/8_views.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/8_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/7_eco.gds $(VIEWS)/$(DESIGN).gds
+	touch $@
+
+# The project's own checks on the final layout and the RTL; each runs, and the target fails if any failed
+checks: $(BUILD)/7_eco.gds
+	status=0; \
+	tclsh scripts/macro_release.tcl $(BUILD)/7_eco.v || status=1; \
+	tclsh scripts/slvt_share.tcl $(BUILD)/7_eco.v || status=1; \
+	LAYOUT=$(BUILD)/7_eco.odb $(OPENROAD) scripts/keepout_layers.tcl || status=1; \
+	LAYOUT=$(BUILD)/7_eco.odb PARASITICS=$(BUILD)/7_eco.spef $(OPENROAD) scripts/bank_read_slack.tcl \
+	  > $(BUILD)/bank_read_slack.txt || status=1; \
+	cat $(BUILD)/bank_read_slack.txt; \
+	sh scripts/scan_shift.sh $(BUILD)/7_eco.v $(BUILD)/scan_shift || status=1; \
+	sh scripts/reset_outputs.sh $(RTL_DIR) $(BUILD)/reset_outputs || status=1; \
+	exit $$status
+
+# Every stage from a clean build, then the sign-off command whole and the project's checks. The checks run even
+# after a failed sign-off, so that one run shows every miss; the target fails if any of them failed.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) eco views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -1,0 +1,99 @@
+# Timing ECO on the routed database: repair on extracted parasitics, then reroute only what changed
+
+source flow/platform.tcl
+source flow/backend_procs.tcl
+read_kit_libs {slow fast}
+read_db [checkpoint 6_final]
+set ::clock_tree_built 1
+read_mode_constraints func
+set_kit_rc
+set_kit_dont_use
+
+set block [ord::get_db_block]
+
+# Parasitics per corner
+# The sign-off command's own extraction is used when a run has left it, else the flow's from the finish stage.
+set signoff_parasitics [file join build signoff $design parasitics]
+foreach corner [sta::scenes] {
+    set pattern [expr {$corner eq "slow" ? "*SS*.spef" : "*FF*.spef"}]
+    set found [glob -nocomplain -directory $signoff_parasitics $pattern]
+    set spef [expr {[llength $found] == 1 ? [lindex $found 0] : "$results/6_final.spef"}]
+    puts "eco: $corner corner reads $spef"
+    read_spef -corner $corner $spef
+}
+report_stage 7_eco_before
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+
+# Only new and resized cells move; every other cell is locked through legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -verbose 1 -output_drc $reports/7_eco_drc.rpt
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/7_eco_antennas.txt]} {incr round} {
+    repair_antennas
+    detailed_route -verbose 1 -output_drc $reports/7_eco_drc.rpt
+}
+puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+
+# Fill and supplies
+fill_rows
+check_placement
+global_connect
+
+# Outputs, ahead of extraction
+write_db [checkpoint 7_eco]
+write_def $results/7_eco.def
+write_verilog -remove_cells [physical_masters] $results/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_eco.spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $results/7_eco.spef
+}
+report_stage 7_eco
+
+write_stage_gds 7_eco

@@ -1,0 +1,30 @@
+# Flow settings by stage
+
+# Floorplan
+set floorplan_utilization 0.52
+set floorplan_aspect 1.5
+set floorplan_margin 2.16
+set keepout_fraction 0.2
+set keepout_routing_layers {M1 M2 M3 M4 M5}
+set macro_halo 2.0
+set channel_width 16.0
+set channel_max_density 0.70
+set tap_distance 25
+
+# Pins
+set pin_layers_west {M4 M6}
+set pin_layers_east {M4 M6}
+set pin_layers_south {M5 M7}
+
+# Scan
+set scan_chains_core 23
+set scan_chains_telemetry 1
+set scan_chain_max_length 1000
+
+# Placement
+set place_density 0.70
+set place_timing_overflow {60 30}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}

@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. The placement runs 1 to 3 are at 16 banks. Timing
+is at the SS corner with 5% derates and ideal clocks. The area is that of the standard cells and macros. A dash
+marks a figure that the stage does not give.
+
+==========================  =============  ==========  ===========  =========  ========  =====  ===========
+run                         stage reached  WNS (ps)    TNS (ns)     hold (ps)  overflow  DRC    area (um2)
+==========================  =============  ==========  ===========  =========  ========  =====  ===========
+first_synthesis, 16 banks   synthesis      \-          \-           \-         \-        \-     33,688
+first_synthesis, 8 banks    synthesis      \-          \-           \-         \-        \-     21,837
+placement run 1             placement      -1,542      -10,104      9.5        \-        \-     \-
+placement run 2             placement      -1,542      -10,106      9.5        \-        \-     38,433
+placement run 3             placement      -1,542      -10,106      9.5        \-        \-     38,515
+placement at 8 banks        placement      -849        -1,148       7.9        \-        \-     25,382
+==========================  =============  ==========  ===========  =========  ========  =====  ===========
+
+Records:
+
+- ``first_synthesis.rst``: cell and flop counts at both bank counts
+- ``placement.rst``: the three placement runs, their repairs and the worst paths
+- ``crossings.rst``: the crossing check on the placed netlist
+- ``placement_8_banks.rst``: the CI flow at the RTL's default of 8 banks
+
+``placed.png`` is the placed design at 8 banks with its placement density.
