@@ -142,23 +142,25 @@ Cycle 0 is the cycle in which a row transfers. Each line is one register stage.
      - Work
    * - 0
      - row buffer
-     - inputs sampled into a two-row skid buffer
+     - the eight queue IDs are compared as they arrive, and each row enters the two-row skid buffer with its
+       group leaders, the lanes of each group and the bank of each leader
    * - 1
-     - group register
-     - same-queue compare across the eight lanes, groups with lengths in lane order, dequeue sum and lane counts
+     - port registers at each bank's staging queue
+     - recirculated groups first, then the row's groups, up to two grants a bank in age order against credits,
+       decided from bank IDs alone, while the groups are formed (lengths in lane order, dequeue sums). Ungranted
+       groups go to recirculation slots, and if they do not fit the row stays in the row buffer.
    * - 2
      - staging entry
-     - recirculated groups first, then the row's groups, up to two grants a bank in age order against credits.
-       Ungranted groups go to recirculation slots, and if they do not fit the row stays in the row buffer.
+     - merge into the youngest waiting entry of the queue under the merge rule, or a new entry
    * - 3
      - macro read address
      - oldest staging entry or an operation selected, prefix sums computed
    * - 4
      - stage 5 register
-     - read data or forwarding, adds, clamps, peak, bins
+     - read data or forwarding, adds, clamps, peak, bins, and the marks of the record's profile looked up
    * - 5
      - stage 6 register, macro write, event FIFO, histogram request register
-     - marks, compares, flag, events, parity
+     - compares against the registered marks, flag, events, parity
    * - 6
      - row event register
      - round-robin pick among the event FIFOs of each row of eight banks
@@ -219,13 +221,15 @@ refused row in fewer than 10^-5 of cycles.
 =============  ===================  ================================
 Staging depth  Recirculation slots  Rows refused, fraction of cycles
 =============  ===================  ================================
-5              8                    4 x 10^-5
+5              8                    5 x 10^-5
 6              6                    6 x 10^-5
-6              8                    3 x 10^-6 (chosen)
+6              8                    8 x 10^-6 (chosen)
 8              8                    none seen
 =============  ===================  ================================
 
-At 8 banks the same simulation with staging depth 6 and 8 slots gives 6.95 deltas a cycle, against six required.
+At 8 banks, the size the design is built at, each bank is offered one delta a cycle and the grant stage
+saturates. The same simulation with staging depth 6 and 8 slots, and a sweep taking one slot in 16 from each
+bank, gives 6.56 deltas a cycle against six required (``--banks 8 --sweep-share 0.0625``). The RTL measures 6.552 in the workload run of the testbench.
 
 The event FIFO depth follows from the issue rule. An update issued in cycle ``t`` pushes its events at the end
 of ``t + 2``, so three updates are in flight at each issue, and at two events each they need six free entries.

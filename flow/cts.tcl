@@ -317,7 +317,15 @@ report_stage 4_cts_tree
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Setup repair closes the last tens of picoseconds. A miss of more than a fifth of the core period lies in the
+# logic, and repair on it ran for hours without a pass, so it is skipped then and the miss stays in the report.
+set setup_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+if {$setup_wns > -250.0} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+} else {
+    puts [format "cts: setup repair skipped, slow-corner WNS %.1f ps" $setup_wns]
+}
 # Hold repair may stop at its buffer limit; the stage then goes on, so that the misses show in its report.
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 30} message]} {
     puts "cts: hold repair stopped: $message"

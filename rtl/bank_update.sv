@@ -2,11 +2,14 @@
 //
 // Stage 5 takes the record from the stage 5 register, the stage 6 register or
 // the macro read data, as selected a cycle early by the queue compares of the
-// slot, and computes the highest and final depth, the new peak and the bins of
-// the prefix depths. Stage 6 reads the marks of the record's profile, raises
-// the high and low events, settles the flag, adds the parity and drives the
-// macro write port, so the write lands at the edge that ends stage 6. The flag
-// of the update one ahead is only known in stage 6, so it is forwarded there.
+// slot and registered one-hot. It computes the highest and final depth, the new peak and the bins of
+// the prefix depths from the record as read, and in parallel the same results
+// from the zero record, which only depend on the entry; the parity check picks
+// one of the two at the end. The marks of the record's profile are looked up
+// here too and registered. Stage 6 raises the high and low events, settles the
+// flag, adds the parity and drives the macro write port, so the write lands at
+// the edge that ends stage 6. The flag of the update one ahead is only known in
+// stage 6, so it is forwarded there.
 module bank_update #(
   parameter int BANK = 0,
   parameter int BANKS = 16,
@@ -22,7 +25,8 @@ module bank_update #(
   input  logic [1:0]            stage4_op,
   input  logic [LOCAL_BITS-1:0] stage4_local,
   input  logic                  stage4_near,
-  input  logic                  stage4_far,
+  input  logic                  stage4_from_far,
+  input  logic                  stage4_from_memory,
   input  logic [63:0]           stage4_sum,
   input  logic [16:0]           stage4_net,
   input  logic [3:0]            stage4_mask,
@@ -33,7 +37,7 @@ module bank_update #(
   output logic                  stage5_update,
   output logic [LOCAL_BITS-1:0] stage5_local,
 
-  // Profile marks of the stage 5 record
+  // Profile marks of the record in stage 5, registered for stage 6
   output logic [3:0]            profile_index,
   input  logic [19:0]           profile_high,
   input  logic [19:0]           profile_low,
@@ -75,16 +79,58 @@ module bank_update #(
   localparam logic [1:0] OP_SWEEP = 2'd3;
   localparam logic [19:0] DEPTH_MAX = 20'hFFFFF;
 
-  function automatic logic [3:0] depth_bin(input logic [20:0] depth);
-    depth_bin = 4'd0;
-    if (|depth[20:14]) begin
-      depth_bin = 4'd15;
-    end else begin
-      for (int k = 0; k < 14; k++) begin
-        if (depth[k]) begin
-          depth_bin = 4'(k + 1);
-        end
+  // Sum of two 22-bit words with Kogge-Stone carries
+  function automatic logic [21:0] fast_sum(input logic [21:0] left, input logic [21:0] right,
+                                           input logic carry_in);
+    logic [21:0] generated;
+    logic [21:0] propagated;
+
+    generated = left & right;
+    propagated = left ^ right;
+    generated[0] = generated[0] | (propagated[0] & carry_in);
+    for (int span = 1; span < 22; span = span * 2) begin
+      for (int bit_index = 21; bit_index >= span; bit_index--) begin
+        generated[bit_index] = generated[bit_index] | (propagated[bit_index] & generated[bit_index - span]);
+        propagated[bit_index] = propagated[bit_index] & propagated[bit_index - span];
       end
+    end
+    fast_sum = left ^ right ^ {generated[20:0], carry_in};
+  endfunction
+
+  // Bits [k] of the result: some bit at k or above is set
+  function automatic logic [19:0] upper_any(input logic [19:0] value);
+    upper_any = value;
+    for (int span = 1; span < 20; span = span * 2) begin
+      for (int bit_index = 0; bit_index < 20 - span; bit_index++) begin
+        upper_any[bit_index] = upper_any[bit_index] | upper_any[bit_index + span];
+      end
+    end
+  endfunction
+
+  // Carries into bits 0 to 14 of a 14-bit sum, as a Kogge-Stone tree
+  function automatic logic [14:0] low_carries(input logic [13:0] left, input logic [13:0] right);
+    logic [13:0] generated;
+    logic [13:0] propagated;
+
+    generated = left & right;
+    propagated = left | right;
+    for (int span = 1; span < 14; span = span * 2) begin
+      for (int bit_index = 13; bit_index >= span; bit_index--) begin
+        generated[bit_index] = generated[bit_index] | (propagated[bit_index] & generated[bit_index - span]);
+        propagated[bit_index] = propagated[bit_index] & propagated[bit_index - span];
+      end
+    end
+    low_carries = {generated, 1'b0};
+  endfunction
+
+  // Bin from the thermometer code above[k] = (depth >= 2^k), k = 0..14
+  function automatic logic [3:0] thermometer_bin(input logic [14:0] above);
+    thermometer_bin[3] = above[7];
+    thermometer_bin[2] = (above[3] & ~above[7]) | above[11];
+    thermometer_bin[1] = (above[1] & ~above[3]) | (above[5] & ~above[7]) | (above[9] & ~above[11]) | above[13];
+    thermometer_bin[0] = above[14];
+    for (int k = 0; k < 14; k = k + 2) begin
+      thermometer_bin[0] = thermometer_bin[0] | (above[k] & ~above[k + 1]);
     end
   endfunction
 
@@ -101,6 +147,8 @@ module bank_update #(
   logic                  s5_overflow;
   logic [15:0]           s5_bin;
   logic [3:0]            s5_mask;
+  logic [19:0]           s5_high_mark;
+  logic [19:0]           s5_low_mark;
 
   // Stage 6 register
   logic [LOCAL_BITS-1:0] s6_local;
@@ -122,8 +170,8 @@ module bank_update #(
   logic        parity_error;
 
   assign from_near = stage4_near;
-  assign from_far = ~stage4_near & stage4_far;
-  assign from_memory = ~stage4_near & ~stage4_far;
+  assign from_far = stage4_from_far;
+  assign from_memory = stage4_from_memory;
 
   assign depth_in = (s5_depth & {20{from_near}}) | (s6_depth & {20{from_far}}) | (read_data[19:0] & {20{from_memory}});
   assign peak_in = (s5_peak & {20{from_near}}) | (s6_peak & {20{from_far}}) | (read_data[39:20] & {20{from_memory}});
@@ -131,27 +179,37 @@ module bank_update #(
   assign flag_in = (s6_flag & from_far) | (read_data[44] & from_memory);
   assign parity_error = from_memory & (^read_data);
 
-  // Depth arithmetic
-  logic              is_update;
-  logic              is_sweep;
-  logic [20:0]       highest_sum;
-  logic [19:0]       highest;
-  logic [21:0]       final_sum;
-  logic [19:0]       final_depth;
-  logic [21:0]       peak_margin;
-  logic [19:0]       peak_max;
-  logic [19:0]       zero_final;
-  logic [19:0]       next_depth;
-  logic [19:0]       next_peak;
-  logic [19:0]       next_aux;
+  assign profile_index = profile_in;
+
+  // Entry terms; operations add nothing, so their depth passes unchanged
+  logic        is_update;
+  logic        is_sweep;
+  logic [15:0] enqueue_sum;
+  logic [16:0] net;
 
   assign is_update = (stage4_op == OP_UPDATE);
   assign is_sweep = (stage4_op == OP_SWEEP);
+  assign enqueue_sum = stage4_sum[63:48] & {16{is_update}};
+  assign net = stage4_net & {17{is_update}};
 
-  assign highest_sum = {1'b0, depth_in} + 21'(stage4_sum[63:48]);
+  // Depth arithmetic on the record as read
+  logic [20:0] highest_sum;
+  logic [19:0] highest;
+  logic [21:0] final_sum;
+  logic [19:0] final_depth;
+  logic [21:0] peak_margin;
+  logic [19:0] peak_max;
+  logic [19:0] read_peak;
+  logic [19:0] read_aux;
+  logic [21:0] highest_wide;
+  logic        unused_highest_wide;
+
+  assign highest_wide = fast_sum({2'b00, depth_in}, 22'(enqueue_sum), 1'b0);
+  assign highest_sum = highest_wide[20:0];
+  assign unused_highest_wide = highest_wide[21];
   assign highest = highest_sum[20] ? DEPTH_MAX : highest_sum[19:0];
   // Two's complement sum, so bit 21 is the sign and bit 20 the ceiling
-  assign final_sum = {2'b00, depth_in} + {{5{stage4_net[16]}}, stage4_net};
+  assign final_sum = fast_sum({2'b00, depth_in}, {{5{net[16]}}, net}, 1'b0);
 
   always_comb begin
     if (final_sum[21]) begin
@@ -164,43 +222,59 @@ module bank_update #(
   end
 
   // The peak compare is taken from the sources as one three-input sum, in
-  // parallel with the highest depth, so no compare follows the adder.
-  assign peak_margin = {2'b00, peak_in} - {2'b00, depth_in} - 22'(stage4_sum[63:48]);
+  // parallel with the highest depth, so no compare follows the adder. The
+  // operands P, ~d and ~E are reduced by one carry-save row, and the two
+  // increments go in as the free carry bit and the carry in.
+  logic [21:0] margin_left;
+  logic [21:0] margin_right;
+  logic [21:0] margin_carry;
+
+  assign margin_left = {2'b00, peak_in};
+  assign margin_right = ~{2'b00, depth_in};
+  assign margin_carry = ~22'(enqueue_sum);
+  assign peak_margin = fast_sum(margin_left ^ margin_right ^ margin_carry,
+                                {(margin_left[20:0] & margin_right[20:0]) | (margin_left[20:0] & margin_carry[20:0])
+                                 | (margin_right[20:0] & margin_carry[20:0]), 1'b1}, 1'b1);
   assign peak_max = (signed'(peak_margin) < 0) ? highest : peak_in;
 
-  // A record with bad parity counts as depth 0 and peak 0, from which the
-  // results only depend on the entry, so they are selected last.
-  assign zero_final = stage4_net[16] ? '0 : 20'(stage4_net[15:0]);
-
   always_comb begin
-    if (parity_error) begin
-      next_depth = zero_final;
-      next_peak = 20'(stage4_sum[63:48]);
-      next_aux = 20'(stage4_sum[63:48]);
+    if (is_update) begin
+      read_peak = peak_max;
+      read_aux = highest;
+    end else if (is_sweep) begin
+      read_peak = depth_in;
+      read_aux = peak_in;
     end else begin
-      next_depth = final_depth;
-      if (is_update) begin
-        next_peak = peak_max;
-        next_aux = highest;
-      end else if (is_sweep) begin
-        next_peak = depth_in;
-        next_aux = peak_in;
-      end else begin
-        next_peak = peak_in;
-        next_aux = highest;
-      end
+      read_peak = peak_in;
+      read_aux = highest;
     end
   end
 
-  // Bins of the prefix depths
-  logic [19:0] bin_base;
-  logic [15:0] next_bin;
+  // The same results from the zero record
+  logic [19:0] zero_final;
+  logic [19:0] zero_highest;
 
-  assign bin_base = parity_error ? '0 : depth_in;
+  assign zero_final = net[16] ? '0 : 20'(net[15:0]);
+  assign zero_highest = 20'(enqueue_sum);
+
+  // Bins of the prefix depths. The bin of a depth is the number of powers 2^j
+  // (j = 0..14) it reaches, and d + s >= 2^j holds exactly when d or s has a
+  // bit at j or above or the low j bits carry, so no sum is formed.
+  logic [14:0] depth_upper;
+  logic [15:0] read_bin;
+  logic [15:0] zero_bin;
+
+  assign depth_upper = 15'(upper_any(depth_in));
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      next_bin[4*i +: 4] = depth_bin({1'b0, bin_base} + 21'(stage4_sum[16*i +: 16]));
+      logic [14:0] sum_upper;
+      logic [14:0] carry;
+
+      sum_upper = 15'(upper_any(20'(stage4_sum[16*i +: 16])));
+      carry = low_carries(depth_in[13:0], stage4_sum[16*i +: 14]);
+      read_bin[4*i +: 4] = thermometer_bin(depth_upper | sum_upper | carry);
+      zero_bin[4*i +: 4] = thermometer_bin(sum_upper);
     end
   end
 
@@ -216,21 +290,23 @@ module bank_update #(
     s5_op <= stage4_op;
     stage5_local <= stage4_local;
     s5_near <= stage4_near;
-    s5_depth <= next_depth;
-    s5_peak <= next_peak;
-    s5_aux <= next_aux;
+    s5_depth <= parity_error ? zero_final : final_depth;
+    s5_peak <= parity_error ? zero_highest : read_peak;
+    s5_aux <= parity_error ? zero_highest : read_aux;
     s5_profile <= (stage4_op == OP_SET_PROFILE) ? stage4_profile : profile_in;
     s5_flag <= flag_in & ~parity_error;
     s5_parity_error <= parity_error;
-    s5_underflow <= is_update & (parity_error ? stage4_net[16] : final_sum[21]);
+    s5_underflow <= is_update & (parity_error ? net[16] : final_sum[21]);
     s5_overflow <= is_update & ~parity_error & highest_sum[20];
-    s5_bin <= next_bin;
+    s5_bin <= parity_error ? zero_bin : read_bin;
     s5_mask <= stage4_mask;
+    s5_high_mark <= profile_high;
+    s5_low_mark <= profile_low;
   end
 
   assign stage5_update = stage5_valid & (s5_op == OP_UPDATE);
 
-  // Stage 6: marks, events and flag
+  // Stage 6: events and flag
   logic        flag_before;
   logic        high_event;
   logic        flag_high;
@@ -242,13 +318,12 @@ module bank_update #(
   logic        inject;
   logic        inject_done;
 
-  assign profile_index = s5_profile;
   assign queue = {stage5_local, BANK_BITS'(BANK)};
 
   assign flag_before = s5_near ? s6_flag : s5_flag;
-  assign high_event = stage5_update & ~flag_before & (s5_aux >= profile_high);
+  assign high_event = stage5_update & ~flag_before & (s5_aux >= s5_high_mark);
   assign flag_high = flag_before | high_event;
-  assign low_event = stage5_update & flag_high & (s5_depth <= profile_low);
+  assign low_event = stage5_update & flag_high & (s5_depth <= s5_low_mark);
   assign flag_after = (s5_op == OP_SET_PROFILE) ? 1'b0 : (flag_high & ~low_event);
 
   assign event_push_first = high_event | low_event;

@@ -1,11 +1,15 @@
 // Histogram request switch between the queue banks and the histogram banks
 //
 // Every queue bank has its own request FIFO, and the histogram bank of each bin
-// is worked out as the request is written. In every cycle each histogram bank
+// and the set of histogram banks the request needs are worked out as the
+// request is written. In every cycle each histogram bank
 // picks one FIFO head by round robin and also serves every other head of the
 // same port, since all bins of one port in one histogram bank share one word.
 // The bins are marked served at the pick, and a head leaves its FIFO once all
-// its bins are served. The per-head counts of a pick are registered and summed
+// its bins are served. Each FIFO keeps a registered copy of the valid bit and
+// the needed histogram banks of its head, loaded with those of the entry that
+// will be at the read pointer in the next cycle, so the pick starts from flops
+// and the late pop only selects between two entries. The per-head counts of a pick are registered and summed
 // in the histogram bank.
 module histogram_switch #(
   parameter int BANKS = 16,
@@ -30,7 +34,7 @@ module histogram_switch #(
   output logic [8*BANKS*3-1:0]  hist_op_count_high
 );
 
-  localparam int ENTRY_BITS = 26;
+  localparam int ENTRY_BITS = 34;
 
   logic [5:0]       head_port [BANKS];
   logic [3:0]       head_mask [BANKS];
@@ -50,12 +54,14 @@ module histogram_switch #(
   logic [7:0]       pick;
   logic [BANKS-1:0] pop;
 
-  // Lowest set bit
+  // Lowest set bit, with the bits below each position ORed as a prefix tree
   function automatic logic [BANKS-1:0] first_set(input logic [BANKS-1:0] value);
     logic [BANKS-1:0] lower;
-    lower[0] = 1'b0;
-    for (int index = 1; index < BANKS; index++) begin
-      lower[index] = lower[index-1] | value[index-1];
+    lower = value << 1;
+    for (int span = 1; span < BANKS; span = span * 2) begin
+      for (int index = BANKS - 1; index >= span; index--) begin
+        lower[index] = lower[index] | lower[index - span];
+      end
     end
     return value & ~lower;
   endfunction
@@ -64,14 +70,21 @@ module histogram_switch #(
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_fifo
     logic [ENTRY_BITS-1:0] entries [DEPTH];
     logic [ENTRY_BITS-1:0] new_entry;
-    logic [ENTRY_BITS-1:0] head_entry;
+    logic [25:0]           head_entry;
+    logic                  head_entry_valid;
+    logic [7:0]            head_entry_need;
+    logic [7:0]            stay_need;
+    logic [7:0]            advance_need;
+    logic                  stay_valid;
+    logic                  advance_valid;
+    logic [DEPTH-1:0]      read_advanced;
     logic [DEPTH-1:0]      entry_valid;
     logic [DEPTH-1:0]      write_select;
     logic [DEPTH-1:0]      read_select;
     logic [7:0]            served;
     logic                  pop_pulse;
 
-    // Entry is {mask, half, target of bins 3 to 0, port}
+    // Entry is {histogram banks needed, mask, half, target of bins 3 to 0, port}
     always_comb begin
       new_entry[5:0] = hreq_port[6*bank +: 6];
       for (int bin = 0; bin < 4; bin++) begin
@@ -79,6 +92,14 @@ module histogram_switch #(
         new_entry[18+bin] = hreq_bin[16*bank+4*bin];
       end
       new_entry[25:22] = hreq_mask[4*bank +: 4];
+      for (int hist = 0; hist < 8; hist++) begin
+        new_entry[26+hist] = 1'b0;
+        for (int bin = 0; bin < 4; bin++) begin
+          if (hreq_mask[4*bank+bin] & (new_entry[6+3*bin +: 3] == 3'(hist))) begin
+            new_entry[26+hist] = 1'b1;
+          end
+        end
+      end
     end
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -99,17 +120,51 @@ module histogram_switch #(
       assign entries[entry] = entry_data;
     end
 
+    // Head after this cycle's write, without and with a pop
+    assign read_advanced = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
     always_comb begin
-      head_entry = '0;
+      stay_need = '0;
+      advance_need = '0;
+      stay_valid = 1'b0;
+      advance_valid = 1'b0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        head_entry = head_entry | (entries[entry] & {ENTRY_BITS{read_select[entry]}});
+        logic [7:0] need;
+        logic       valid;
+
+        need = (hreq_valid[bank] & write_select[entry]) ? new_entry[33:26] : entries[entry][33:26];
+        valid = entry_valid[entry] | (hreq_valid[bank] & write_select[entry]);
+        stay_need = stay_need | (need & {8{read_select[entry]}});
+        advance_need = advance_need | (need & {8{read_advanced[entry]}});
+        stay_valid = stay_valid | (valid & read_select[entry]);
+        advance_valid = advance_valid | (valid & read_advanced[entry]);
       end
     end
 
-    assign head_valid[bank] = |(entry_valid & read_select);
+    always_comb begin
+      head_entry = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        head_entry = head_entry | (entries[entry][25:0] & {26{read_select[entry]}});
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        head_entry_valid <= 1'b0;
+      end else begin
+        head_entry_valid <= pop[bank] ? advance_valid : stay_valid;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      head_entry_need <= pop[bank] ? advance_need : stay_need;
+    end
+
+    assign head_valid[bank] = head_entry_valid;
     assign head_port[bank] = head_entry[5:0];
     assign head_half[bank] = head_entry[21:18];
     assign head_mask[bank] = head_entry[25:22];
+    assign head_need[bank] = head_entry_need;
     for (genvar bin = 0; bin < 4; bin++) begin : g_bin
       assign head_target[bank][bin] = head_entry[6+3*bin +: 3];
     end
@@ -127,7 +182,7 @@ module histogram_switch #(
           write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
         end
         if (pop[bank]) begin
-          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+          read_select <= read_advanced;
           served <= '0;
         end else begin
           for (int hist = 0; hist < 8; hist++) begin
@@ -146,12 +201,10 @@ module histogram_switch #(
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int hist = 0; hist < 8; hist++) begin
-        head_need[bank][hist] = 1'b0;
         head_count_low[bank][hist] = '0;
         head_count_high[bank][hist] = '0;
         for (int bin = 0; bin < 4; bin++) begin
           if (head_mask[bank][bin] & (head_target[bank][bin] == 3'(hist))) begin
-            head_need[bank][hist] = 1'b1;
             if (head_half[bank][bin]) begin
               head_count_high[bank][hist] = head_count_high[bank][hist] + 3'd1;
             end else begin

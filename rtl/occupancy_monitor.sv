@@ -57,7 +57,6 @@ module occupancy_monitor #(
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int LOCAL_BITS = 11 - BANK_BITS;
   localparam int ROW_BANKS = BANKS / 2;
-  localparam int CANDIDATES = RECIRC_SLOTS + 8;
   localparam int ROOM_BITS = $clog2(SNAPSHOT_FIFO_DEPTH) + 1;
 
   // Scan chains are stitched after synthesis
@@ -113,13 +112,18 @@ module occupancy_monitor #(
   );
 
   // Row buffer
-  logic         row_valid;
-  logic [7:0]   row_lanes;
-  logic [87:0]  row_queue;
-  logic [111:0] row_length;
-  logic         row_pop;
+  logic               row_valid;
+  logic [87:0]        row_queue;
+  logic [111:0]       row_length;
+  logic [7:0]         row_leader;
+  logic [63:0]        row_member;
+  logic [8*BANKS-1:0] row_bank;
+  logic [23:0]        row_rank;
+  logic               take;
 
-  delta_row_buffer row_buffer (
+  delta_row_buffer #(
+    .BANKS (BANKS)
+  ) row_buffer (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
     .test_enable  (test_enable),
@@ -129,56 +133,45 @@ module occupancy_monitor #(
     .delta_length (delta_length),
     .delta_ready  (delta_ready),
     .head_valid   (row_valid),
-    .head_lanes   (row_lanes),
     .head_queue   (row_queue),
     .head_length  (row_length),
-    .head_pop     (row_pop)
+    .head_leader  (row_leader),
+    .head_member  (row_member),
+    .head_bank    (row_bank),
+    .head_rank    (row_rank),
+    .head_pop     (take)
   );
 
-  // Lane merge
-  logic                       group_valid;
-  logic [7:0]                 group_leader;
-  logic [8*LOCAL_BITS-1:0]    group_local;
-  logic [8*BANKS-1:0]         group_bank;
-  logic [8*56-1:0]            group_length;
-  logic [8*3-1:0]             group_enqueues;
-  logic [8*16-1:0]            group_dequeue_sum;
-  logic [8*3-1:0]             group_dequeues;
-  logic [8*3-1:0]             group_rank;
-  logic                       take;
+  // Groups of the head row
+  logic [8*LOCAL_BITS-1:0] group_local;
+  logic [8*56-1:0]         group_length;
+  logic [8*3-1:0]          group_enqueues;
+  logic [8*16-1:0]         group_dequeue_sum;
+  logic [8*3-1:0]          group_dequeues;
 
   lane_merge #(
     .BANKS (BANKS)
   ) merge (
-    .core_clk          (core_clk),
-    .core_reset        (core_reset),
-    .test_enable       (test_enable),
-    .row_valid         (row_valid),
-    .row_lanes         (row_lanes),
     .row_queue         (row_queue),
     .row_length        (row_length),
-    .row_pop           (row_pop),
-    .take              (take),
-    .group_valid       (group_valid),
-    .group_leader      (group_leader),
+    .row_member        (row_member),
     .group_local       (group_local),
-    .group_bank        (group_bank),
     .group_length      (group_length),
     .group_enqueues    (group_enqueues),
     .group_dequeue_sum (group_dequeue_sum),
-    .group_dequeues    (group_dequeues),
-    .group_rank        (group_rank)
+    .group_dequeues    (group_dequeues)
   );
 
-  // Grant stage
-  logic [CANDIDATES*LOCAL_BITS-1:0]           candidate_local;
-  logic [CANDIDATES*56-1:0]                   candidate_length;
-  logic [CANDIDATES*3-1:0]                    candidate_enqueues;
-  logic [CANDIDATES*16-1:0]                   candidate_dequeue_sum;
-  logic [CANDIDATES*3-1:0]                    candidate_dequeues;
-  logic [BANKS*GRANTS_PER_BANK*CANDIDATES-1:0] port_select;
-  logic [BANKS*GRANTS_PER_BANK-1:0]           port_valid;
-  logic [BANKS*2-1:0]                         credit_return;
+  // Grant stage; the ports are registered inside each bank's staging queue
+  localparam int PORTS = BANKS * GRANTS_PER_BANK;
+
+  logic [PORTS*LOCAL_BITS-1:0] port_local;
+  logic [PORTS*56-1:0]         port_length;
+  logic [PORTS*3-1:0]          port_enqueues;
+  logic [PORTS*16-1:0]         port_dequeue_sum;
+  logic [PORTS*3-1:0]          port_dequeues;
+  logic [PORTS-1:0]            port_valid;
+  logic [BANKS*2-1:0]          credit_return;
 
   bank_grant #(
     .BANKS         (BANKS),
@@ -186,27 +179,26 @@ module occupancy_monitor #(
     .STAGING_DEPTH (STAGING_DEPTH),
     .PORTS         (GRANTS_PER_BANK)
   ) grant (
-    .core_clk              (core_clk),
-    .core_reset            (core_reset),
-    .test_enable           (test_enable),
-    .group_valid           (group_valid),
-    .group_leader          (group_leader),
-    .group_local           (group_local),
-    .group_bank            (group_bank),
-    .group_length          (group_length),
-    .group_enqueues        (group_enqueues),
-    .group_dequeue_sum     (group_dequeue_sum),
-    .group_dequeues        (group_dequeues),
-    .group_rank            (group_rank),
-    .take                  (take),
-    .candidate_local       (candidate_local),
-    .candidate_length      (candidate_length),
-    .candidate_enqueues    (candidate_enqueues),
-    .candidate_dequeue_sum (candidate_dequeue_sum),
-    .candidate_dequeues    (candidate_dequeues),
-    .port_select           (port_select),
-    .port_valid            (port_valid),
-    .credit_return         (credit_return)
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .test_enable       (test_enable),
+    .row_valid         (row_valid),
+    .row_leader        (row_leader),
+    .row_bank_onehot   (row_bank),
+    .row_rank_packed   (row_rank),
+    .group_local       (group_local),
+    .group_length      (group_length),
+    .group_enqueues    (group_enqueues),
+    .group_dequeue_sum (group_dequeue_sum),
+    .group_dequeues    (group_dequeues),
+    .take              (take),
+    .port_local        (port_local),
+    .port_length       (port_length),
+    .port_enqueues     (port_enqueues),
+    .port_dequeue_sum  (port_dequeue_sum),
+    .port_dequeues     (port_dequeues),
+    .port_valid        (port_valid),
+    .credit_return     (credit_return)
   );
 
   // Signals between the queue banks and the rest
@@ -246,6 +238,9 @@ module occupancy_monitor #(
   logic [BANKS*32-1:0]    bank_event_data;
   logic [BANKS-1:0]       bank_event_pop;
 
+  // Each bank sees only its own two grant ports, port 0 on candidate 0
+  localparam logic [3:0] BANK_PORT_SELECT = 4'b1001;
+
   // Queue banks. A bank lowers sweep_ready in a cycle in which its own
   // record_valid is high, so the record operation takes the slot and the sweep
   // engine offers the same operation again. Set-profile operations also return
@@ -257,7 +252,7 @@ module occupancy_monitor #(
       .STAGING_DEPTH    (STAGING_DEPTH),
       .EVENT_FIFO_DEPTH (EVENT_FIFO_DEPTH),
       .HIST_FIFO_DEPTH  (HIST_FIFO_DEPTH),
-      .CANDIDATES       (CANDIDATES)
+      .CANDIDATES       (GRANTS_PER_BANK)
     ) queue_bank (
       .core_clk              (core_clk),
       .core_reset            (core_reset),
@@ -265,12 +260,12 @@ module occupancy_monitor #(
       .init_active           (init_active),
       .init_row              (init_row),
       .init_done             (init_done),
-      .candidate_local       (candidate_local),
-      .candidate_length      (candidate_length),
-      .candidate_enqueues    (candidate_enqueues),
-      .candidate_dequeue_sum (candidate_dequeue_sum),
-      .candidate_dequeues    (candidate_dequeues),
-      .port_select           (port_select[GRANTS_PER_BANK*CANDIDATES*bank +: GRANTS_PER_BANK*CANDIDATES]),
+      .candidate_local       (port_local[GRANTS_PER_BANK*LOCAL_BITS*bank +: GRANTS_PER_BANK*LOCAL_BITS]),
+      .candidate_length      (port_length[GRANTS_PER_BANK*56*bank +: GRANTS_PER_BANK*56]),
+      .candidate_enqueues    (port_enqueues[GRANTS_PER_BANK*3*bank +: GRANTS_PER_BANK*3]),
+      .candidate_dequeue_sum (port_dequeue_sum[GRANTS_PER_BANK*16*bank +: GRANTS_PER_BANK*16]),
+      .candidate_dequeues    (port_dequeues[GRANTS_PER_BANK*3*bank +: GRANTS_PER_BANK*3]),
+      .port_select           (BANK_PORT_SELECT),
       .port_valid            (port_valid[GRANTS_PER_BANK*bank +: GRANTS_PER_BANK]),
       .credit_return         (credit_return[2*bank +: 2]),
       .sweep_valid           (sweep_valid[bank]),

@@ -84,6 +84,31 @@ module queue_bank #(
   localparam int EVENT_COUNT_BITS = $clog2(EVENT_FIFO_DEPTH + 1);
   localparam int HIST_COUNT_BITS = $clog2(HIST_FIFO_DEPTH + 1);
 
+  // Sum of two 17-bit words with Kogge-Stone carries
+  function automatic logic [16:0] fast_sum(input logic [16:0] left, input logic [16:0] right);
+    logic [16:0] generated;
+    logic [16:0] propagated;
+
+    generated = left & right;
+    propagated = left ^ right;
+    for (int span = 1; span < 17; span = span * 2) begin
+      for (int bit_index = 16; bit_index >= span; bit_index--) begin
+        generated[bit_index] = generated[bit_index] | (propagated[bit_index] & generated[bit_index - span]);
+        propagated[bit_index] = propagated[bit_index] & propagated[bit_index - span];
+      end
+    end
+    fast_sum = left ^ right ^ {generated[15:0], 1'b0};
+  endfunction
+
+  // One carry-save row: the sum and the carry, already shifted
+  function automatic logic [33:0] carry_save(input logic [16:0] first, input logic [16:0] second,
+                                             input logic [16:0] third);
+    logic [15:0] majority;
+
+    majority = (first[15:0] & second[15:0]) | (first[15:0] & third[15:0]) | (second[15:0] & third[15:0]);
+    carry_save = {first ^ second ^ third, majority, 1'b0};
+  endfunction
+
   // Staging queue
   logic                  head_valid;
   logic [LOCAL_BITS-1:0] head_local;
@@ -189,16 +214,36 @@ module queue_bank #(
     end
   end
 
-  // Prefix sums of the enqueue lengths; operations carry none
-  always_comb begin
-    logic [15:0] running;
+  // Prefix sums of the enqueue lengths from carry-save rows, each with one
+  // carry tree, so no sum waits on the one before it. The net adds ~D and the
+  // one in the free carry bit. Operations read the sums too, and the update
+  // unit drops them by the registered operation, which keeps the slot select
+  // out of the sums.
+  logic [3:0][16:0] length;
+  logic [33:0]      third_row;
+  logic [33:0]      fourth_row;
+  logic [33:0]      net_row;
+  logic [16:0]      second_sum;
+  logic [16:0]      third_sum;
+  logic [16:0]      fourth_sum;
+  logic             unused_sum_bits;
 
-    running = '0;
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      running = running + 16'(head_length[14*i +: 14]);
-      slot_sum[16*i +: 16] = (slot_op == OP_UPDATE) ? running : '0;
+      length[i] = 17'(head_length[14*i +: 14]);
     end
-    slot_net = (slot_op == OP_UPDATE) ? (17'(running) - 17'(head_dequeue_sum)) : '0;
+    third_row = carry_save(length[0], length[1], length[2]);
+    fourth_row = carry_save(third_row[33:17], third_row[16:0], length[3]);
+    net_row = carry_save(fourth_row[33:17], fourth_row[16:0], ~17'(head_dequeue_sum));
+    second_sum = fast_sum(length[0], length[1]);
+    third_sum = fast_sum(third_row[33:17], third_row[16:0]);
+    fourth_sum = fast_sum(fourth_row[33:17], fourth_row[16:0]);
+    slot_sum[15:0] = length[0][15:0];
+    slot_sum[31:16] = second_sum[15:0];
+    slot_sum[47:32] = third_sum[15:0];
+    slot_sum[63:48] = fourth_sum[15:0];
+    slot_net = fast_sum(net_row[33:17], net_row[16:0] | 17'd1);
+    unused_sum_bits = length[0][16] ^ second_sum[16] ^ third_sum[16] ^ fourth_sum[16];
     for (int i = 0; i < 4; i++) begin
       slot_mask[i] = (slot_op == OP_UPDATE) & (3'(i) < head_enqueues);
     end
@@ -206,11 +251,17 @@ module queue_bank #(
 
   // Stage 4 register with the forward selects of stage 5
   logic             stage4_near;
-  logic             stage4_far;
+  logic             stage4_from_far;
+  logic             stage4_from_memory;
+  logic             near_next;
+  logic             far_next;
   logic [63:0]      stage4_sum;
   logic [16:0]      stage4_net;
   logic [3:0]       stage4_mask;
   logic [3:0]       stage4_profile;
+
+  assign near_next = stage4_valid & (stage4_local == slot_local);
+  assign far_next = stage5_valid & (stage5_local == slot_local);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -223,8 +274,9 @@ module queue_bank #(
   always_ff @(posedge core_clk) begin
     stage4_op <= slot_op;
     stage4_local <= slot_local;
-    stage4_near <= stage4_valid & (stage4_local == slot_local);
-    stage4_far <= stage5_valid & (stage5_local == slot_local);
+    stage4_near <= near_next;
+    stage4_from_far <= ~near_next & far_next;
+    stage4_from_memory <= ~near_next & ~far_next;
     stage4_sum <= slot_sum;
     stage4_net <= slot_net;
     stage4_mask <= slot_mask;
@@ -266,7 +318,8 @@ module queue_bank #(
     .stage4_op           (stage4_op),
     .stage4_local        (stage4_local),
     .stage4_near         (stage4_near),
-    .stage4_far          (stage4_far),
+    .stage4_from_far     (stage4_from_far),
+    .stage4_from_memory  (stage4_from_memory),
     .stage4_sum          (stage4_sum),
     .stage4_net          (stage4_net),
     .stage4_mask         (stage4_mask),

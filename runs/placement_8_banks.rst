@@ -47,6 +47,17 @@ The telemetry clock meets its constraints. The scan enable reaches its 18,610 fl
 BUFx24 buffers from ``repair_design``. That is untimed in both modes, since the enable is held by case analysis,
 but it will slow any capture that a tester runs at speed.
 
+Later build
+-----------
+
+The same flow was run again on revised RTL (159,855 cells and 18,690 flops after synthesis, 279 clock gates).
+Its placed design reads a worst setup slack of -8 ps and a total of -35 ps, all on the path from
+``g_bank[7].queue_bank.stage4_op[0]`` to the staging entry registers of that bank, with a worst hold slack of
+6 ps, 472 pins over the slew limit and 55.5% of the core in cells and macros. The outline grew to 285.93 by
+190.62 um, which moved the bump points of the drop analysis, and the floorplan check failed on them until
+they were written again into ``signoff/occupancy_monitor.toml``. It then passed all 28 items. ``placed.png``
+shows this build.
+
 Not run
 -------
 

@@ -14,13 +14,16 @@ placement run 1             placement      -1,542      -10,104      9.5        \
 placement run 2             placement      -1,542      -10,106      9.5        \-        \-     38,433
 placement run 3             placement      -1,542      -10,106      9.5        \-        \-     38,515
 placement at 8 banks        placement      -849        -1,148       7.9        \-        \-     25,382
+place_final, 8 banks        placement      -8          -0.035       6.0        \-        \-     29,142
 ==========================  =============  ==========  ===========  =========  ========  =====  ===========
 
 Records:
 
 - ``first_synthesis.rst``: cell and flop counts at both bank counts
 - ``placement.rst``: the three placement runs, their repairs and the worst paths
+- ``timing_closure.rst``: the 8-bank runs that took placed timing from -1,134 ps to -8 ps
 - ``crossings.rst``: the crossing check on the placed netlist
-- ``placement_8_banks.rst``: the CI flow at the RTL's default of 8 banks
+- ``placement_8_banks.rst``: the CI flow at the RTL's default of 8 banks, and the build of the revised RTL
+- ``timing_closure.rst``: the RTL changes that took the 8-bank placement to its present timing
 
-``placed.png`` is the placed design at 8 banks with its placement density.
+``placed.png`` is the placed design of the revised RTL with its placement density.

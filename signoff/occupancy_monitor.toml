@@ -40,8 +40,8 @@ model = ["models/fakeregfile_64x64.sv"]
 # Feed points of the drop analysis at the assumed bump grid: each rail on a 40 um grid on its M9 straps,
 # the two rails offset by half a pitch. They follow the outline, which follows the synthesized area.
 [power]
-sources.VDD = [["M9", 10.360, 12.160], ["M9", 10.360, 52.160], ["M9", 10.360, 92.160], ["M9", 10.360, 132.160], ["M9", 50.360, 12.160], ["M9", 50.360, 52.160], ["M9", 50.360, 92.160], ["M9", 50.360, 132.160], ["M9", 90.360, 12.160], ["M9", 90.360, 52.160], ["M9", 90.360, 92.160], ["M9", 90.360, 132.160], ["M9", 130.360, 12.160], ["M9", 130.360, 52.160], ["M9", 130.360, 92.160], ["M9", 130.360, 132.160], ["M9", 170.360, 12.160], ["M9", 170.360, 52.160], ["M9", 170.360, 92.160], ["M9", 170.360, 132.160], ["M9", 210.360, 12.160], ["M9", 210.360, 52.160], ["M9", 210.360, 92.160], ["M9", 210.360, 132.160], ["M9", 250.360, 12.160], ["M9", 250.360, 52.160], ["M9", 250.360, 92.160], ["M9", 250.360, 132.160]]
-sources.VSS = [["M9", 27.160, 32.160], ["M9", 27.160, 72.160], ["M9", 27.160, 112.160], ["M9", 27.160, 152.160], ["M9", 67.160, 32.160], ["M9", 67.160, 72.160], ["M9", 67.160, 112.160], ["M9", 67.160, 152.160], ["M9", 107.160, 32.160], ["M9", 107.160, 72.160], ["M9", 107.160, 112.160], ["M9", 107.160, 152.160], ["M9", 147.160, 32.160], ["M9", 147.160, 72.160], ["M9", 147.160, 112.160], ["M9", 147.160, 152.160], ["M9", 187.160, 32.160], ["M9", 187.160, 72.160], ["M9", 187.160, 112.160], ["M9", 187.160, 152.160], ["M9", 227.160, 32.160], ["M9", 227.160, 72.160], ["M9", 227.160, 112.160], ["M9", 227.160, 152.160]]
+sources.VDD = [["M9", 10.360, 12.160], ["M9", 10.360, 52.160], ["M9", 10.360, 92.160], ["M9", 10.360, 132.160], ["M9", 10.360, 172.160], ["M9", 50.360, 12.160], ["M9", 50.360, 52.160], ["M9", 50.360, 92.160], ["M9", 50.360, 132.160], ["M9", 50.360, 172.160], ["M9", 90.360, 12.160], ["M9", 90.360, 52.160], ["M9", 90.360, 92.160], ["M9", 90.360, 132.160], ["M9", 90.360, 172.160], ["M9", 130.360, 12.160], ["M9", 130.360, 52.160], ["M9", 130.360, 92.160], ["M9", 130.360, 132.160], ["M9", 130.360, 172.160], ["M9", 170.360, 12.160], ["M9", 170.360, 52.160], ["M9", 170.360, 92.160], ["M9", 170.360, 132.160], ["M9", 170.360, 172.160], ["M9", 210.360, 12.160], ["M9", 210.360, 52.160], ["M9", 210.360, 92.160], ["M9", 210.360, 132.160], ["M9", 210.360, 172.160], ["M9", 250.360, 12.160], ["M9", 250.360, 52.160], ["M9", 250.360, 92.160], ["M9", 250.360, 132.160], ["M9", 250.360, 172.160]]
+sources.VSS = [["M9", 27.160, 32.160], ["M9", 27.160, 72.160], ["M9", 27.160, 112.160], ["M9", 27.160, 152.160], ["M9", 67.160, 32.160], ["M9", 67.160, 72.160], ["M9", 67.160, 112.160], ["M9", 67.160, 152.160], ["M9", 107.160, 32.160], ["M9", 107.160, 72.160], ["M9", 107.160, 112.160], ["M9", 107.160, 152.160], ["M9", 147.160, 32.160], ["M9", 147.160, 72.160], ["M9", 147.160, 112.160], ["M9", 147.160, 152.160], ["M9", 187.160, 32.160], ["M9", 187.160, 72.160], ["M9", 187.160, 112.160], ["M9", 187.160, 152.160], ["M9", 227.160, 32.160], ["M9", 227.160, 72.160], ["M9", 227.160, 112.160], ["M9", 227.160, 152.160], ["M9", 267.160, 32.160], ["M9", 267.160, 72.160], ["M9", 267.160, 112.160], ["M9", 267.160, 152.160]]
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }

@@ -234,6 +234,7 @@ module occupancy_monitor_tb;
   int unsigned generator_index;
   bit generator_dequeue;
   int unsigned hot_queue_id;
+  bit hot_queue_both;
   int unsigned hot_port_base;
   int unsigned contention_queues[$];
   int unsigned depth_limit;
@@ -379,7 +380,7 @@ module occupancy_monitor_tb;
     depth = shadow_depth[hot_queue_id];
     high_mark = model.mark_high[state.profile];
     low_mark = model.mark_low[state.profile];
-    kind = generator_step % 6;
+    kind = hot_queue_both ? 4 : generator_step % 6;
     if ((kind == 0 || kind == 4) && state.flag) begin
       kind = 1;
     end
@@ -1126,6 +1127,14 @@ module occupancy_monitor_tb;
     model.mark_low[profile] = low;
   endtask
 
+  // Every mark register against the model
+  task automatic check_all_marks(string what);
+    for (int f = 0; f < 16; f++) begin
+      expect_register(ADDRESS_PROFILE_BASE + 16'(2 * f), model.mark_high[f], 32'hFFFF_FFFF, 2'd0, what);
+      expect_register(ADDRESS_PROFILE_BASE + 16'(2 * f + 1), model.mark_low[f], 32'hFFFF_FFFF, 2'd0, what);
+    end
+  endtask
+
   task automatic wait_record_idle(string what);
     bit [31:0] data;
     bit [1:0] status;
@@ -1420,6 +1429,21 @@ module occupancy_monitor_tb;
     end
     quiesce();
     check_record(hot_queue_id);
+
+    // Both crossings in every update, on a queue of each bank in turn: two events a cycle arrive at a
+    // bank's event FIFO faster than they leave, so the FIFO wraps full of pairs
+    hot_queue_both = 1;
+    for (int b = 0; b < 16; b++) begin
+      hot_queue_id = b + 16 * random_below(128);
+      generator_step = 0;
+      generator = GENERATE_HOT_QUEUE;
+      wait_cycles(1);
+      for (int waited = 0; generator_step < 40 && waited < 2000; waited++) begin
+        @(posedge core_clk);
+      end
+    end
+    quiesce();
+    hot_queue_both = 0;
     final_check();
   endtask
 
@@ -1433,6 +1457,37 @@ module occupancy_monitor_tb;
     model.exact_events = 1;
     set_marks(0, 10, 5);
     measure_latency = 1;
+
+    // Eight groups of one row to bank x leave six in the slots. The next row serves two of them and
+    // adds four more groups for x, eight in all, which the eight slots hold, so that row is granted
+    // at once and its high event on another bank leaves within the bound.
+    for (int x = 0; x < 16; x++) begin
+      row_t second_row;
+      row = empty_row();
+      second_row = empty_row();
+      for (int lane = 0; lane < 8; lane++) begin
+        do begin
+          q = x + 16 * random_below(128);
+        end while (used.exists(q));
+        used[q] = 1;
+        set_lane(row, lane, q, (lane < 4) ? 1 : 0);
+      end
+      for (int lane = 4; lane < 8; lane++) begin
+        do begin
+          q = x + 16 * random_below(128);
+        end while (used.exists(q));
+        used[q] = 1;
+        set_lane(second_row, lane, q, 0);
+      end
+      do begin
+        q = (x + 1) % 16 + 16 * random_below(128);
+      end while (used.exists(q));
+      used[q] = 1;
+      set_lane(second_row, 0, q, 20);
+      row_queue.push_back(row);
+      row_queue.push_back(second_row);
+      wait_cycles(30);
+    end
     for (int i = 0; i < 96; i++) begin
       do begin
         q = (i % 16) + 16 * random_below(128);
@@ -1526,6 +1581,28 @@ module occupancy_monitor_tb;
     expect_sweep_refused = 1;
     clear_status();
     expect_register(ADDRESS_SWEEP_SEQUENCE, 32'(last_sequence), 32'hFFFF_FFFF, 2'd0, "sequence after timer");
+
+    // Interval of 3: the first expiry comes after three prescaler periods, 768 cycles after the write
+    ready_mode = READY_ALWAYS;
+    header_cycles.delete();
+    target = sweeps_completed + 1;
+    write_cycle = core_cycle;
+    ring_write(ADDRESS_SWEEP_CONTROL, 32'h0000_0300);
+    gap = 0;
+    while (header_cycles.size() < 1 && gap < 1500) begin
+      @(posedge core_clk);
+      gap++;
+    end
+    ring_write(ADDRESS_SWEEP_CONTROL, 32'h0);
+    if (header_cycles.size() < 1) begin
+      report_error("no sweep from an interval of 3");
+    end else begin
+      gap = header_cycles[0] - write_cycle;
+      if (gap < 768 || gap > 768 + 40) begin
+        report_error($sformatf("sweep header %0d cycles after an interval of 3 was written", gap));
+      end
+      wait_sweeps(target, 12000, "sweep from an interval of 3");
+    end
     generator = GENERATE_NONE;
     final_check();
   endtask
@@ -1581,9 +1658,14 @@ module occupancy_monitor_tb;
                       "low mark");
       model.mark_low[f] = value[19:0];
     end
-    for (int f = 0; f < 16; f++) begin
+    check_all_marks("marks written upwards");
+
+    // Written downwards this time, so that a write that also lands on a later profile shows
+    for (int f = 15; f >= 0; f--) begin
       set_marks(f, 200 + 50 * f, 20 + 10 * f);
     end
+    check_all_marks("marks written downwards");
+    profile_crossings();
 
     // Control registers
     ring_write(ADDRESS_SWEEP_CONTROL, 32'hABCD_EF00);
@@ -1682,6 +1764,65 @@ module occupancy_monitor_tb;
     wait_cycles(300);
     ring_write(ADDRESS_PARITY_INJECT, 32'h0);
     final_check();
+  endtask
+
+  // Each profile on a queue of each bank, so that every bank reads every mark of its profile table.
+  // Each queue steps to one below its high mark, onto it, to one above its low mark and onto it, so a
+  // mark read from the wrong profile either adds an event or loses one. Queues start empty.
+  task automatic profile_crossings();
+    int unsigned chosen [256];
+    int unsigned used [int unsigned];
+    int unsigned order [$];
+    int unsigned q;
+    int unsigned f;
+    int unsigned length;
+    row_t row;
+    model.exact_events = 1;
+    for (int i = 0; i < 256; i++) begin
+      do begin
+        q = (i % 16) + 16 * random_below(128);
+      end while (used.exists(q) || shadow_depth[q] != 0);
+      used[q] = 1;
+      chosen[i] = q;
+      set_profile(q, i / 16);
+    end
+
+    // Four rounds, four queues a row, so a queue sees one group a round and nothing can merge
+    for (int round = 0; round < 4; round++) begin
+      order.delete();
+      for (int i = 0; i < 256; i++) begin
+        order.push_back(i);
+      end
+      for (int i = 255; i > 0; i--) begin
+        int unsigned other;
+        int unsigned swap;
+        other = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      for (int i = 0; i < 256; i += 4) begin
+        row = empty_row();
+        for (int k = 0; k < 4; k++) begin
+          q = chosen[order[i + k]];
+          f = order[i + k] / 16;
+          case (round)
+            0: length = model.mark_high[f] - 1;
+            1: length = 1;
+            2: length = model.mark_high[f] - model.mark_low[f] - 1;
+            default: length = 1;
+          endcase
+          set_lane(row, (round < 2) ? k : 4 + k, q, length);
+        end
+        row_queue.push_back(row);
+      end
+      while (row_queue.size() > 0 || presenting) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(60);
+    end
+    quiesce();
+    model.exact_events = 0;
   endtask
 
   // Core reset alone, mid-traffic and mid-sweep, at several points of a snapshot transfer
@@ -1925,13 +2066,51 @@ module occupancy_monitor_tb;
     end
     wait_cycles(200);
 
-    // Random rows on a few queues of one bank
-    contention_queues.delete();
-    for (int i = 0; i < 12; i++) begin
-      contention_queues.push_back(11 + 16 * (i * 7 % 128));
+    // Short bursts on four queues of one bank with idle gaps between them, each bank in turn. A burst
+    // leaves groups in the recirculation slots while the bank has free entries again, so an older and
+    // a younger group of one queue are often granted to the bank in the same cycle.
+    for (int b = 0; b < 16; b++) begin
+      int unsigned burst_queues [4];
+      int unsigned saved_depth [4];
+      for (int k = 0; k < 4; k++) begin
+        burst_queues[k] = b + 16 * random_below(128);
+      end
+      for (int burst = 0; burst < 30; burst++) begin
+        // The generator's view runs ahead through the burst and is put back before the rows transfer
+        for (int k = 0; k < 4; k++) begin
+          saved_depth[k] = shadow_depth[burst_queues[k]];
+        end
+        for (int r = random_range(2, 4); r > 0; r--) begin
+          row = empty_row();
+          for (int lane = 0; lane < 8; lane++) begin
+            if (chance(700)) begin
+              set_lane(row, lane, burst_queues[random_below(4)], 0);
+            end
+          end
+          fill_lengths(row);
+          shadow_apply(row);
+          row_queue.push_back(row);
+        end
+        for (int k = 3; k >= 0; k--) begin
+          shadow_depth[burst_queues[k]] = saved_depth[k];
+        end
+        while (row_queue.size() > 0 || presenting) begin
+          @(posedge core_clk);
+        end
+        wait_cycles(random_range(2, 8));
+      end
     end
+    wait_cycles(100);
+
+    // Random rows on a few queues of one bank, each bank in turn
     generator = GENERATE_CONTENTION;
-    wait_cycles(2500);
+    for (int b = 0; b < 16; b++) begin
+      contention_queues.delete();
+      for (int i = 0; i < 12; i++) begin
+        contention_queues.push_back((b + 11) % 16 + 16 * ((i * 7 + b) % 128));
+      end
+      wait_cycles(200);
+    end
     quiesce();
     check_status(32'h0000_01FF, "no underflow when rows keep their order");
     final_check();
@@ -1941,7 +2120,37 @@ module occupancy_monitor_tb;
   task automatic test_merge_rules();
     row_t row;
     int unsigned q;
+    longint unsigned refused_start;
+    int unsigned first_queue;
+    int unsigned second_queue;
     start_block();
+
+    // Merging under back-pressure. Two queues of two banks take an enqueue of 0 in every row, and
+    // their ports differ but share histogram bank 0 for bin 0, which serves one request FIFO head a
+    // cycle, so each bank can issue at most one update in two cycles. A waiting entry absorbs four
+    // such groups, so with merging a bank needs one update in four rows and keeps up. Without it
+    // the bank needs one a row and most rows would be refused. Allow 20 of 200 for filling.
+    for (int b = 0; b < 16; b++) begin
+      first_queue = 256 * (b % 8) + b;
+      second_queue = 256 * ((b + 1) % 8) + (b + 1) % 16;
+      refused_start = refused_cycles;
+      for (int i = 0; i < 200; i++) begin
+        row = empty_row();
+        set_lane(row, 0, first_queue, 0);
+        set_lane(row, 1, second_queue, 0);
+        row_queue.push_back(row);
+      end
+      for (int waited = 0; (row_queue.size() > 0 || presenting) && waited < 2000; waited++) begin
+        @(posedge core_clk);
+      end
+      $display("merge back-pressure on queues %0d and %0d: %0d rows refused", first_queue, second_queue,
+               refused_cycles - refused_start);
+      if (refused_cycles - refused_start > 20) begin
+        report_error($sformatf("queues %0d and %0d: %0d of 200 rows refused", first_queue, second_queue,
+                               refused_cycles - refused_start));
+      end
+    end
+    wait_cycles(100);
 
     // Depth 0, marks 6 and 2, four enqueues of 2 then four dequeues of 2 in every row
     model.exact_events = 1;
@@ -1980,12 +2189,14 @@ module occupancy_monitor_tb;
 
     // Groups of one kind behind a crowded bank, so that waiting entries absorb later rows
     set_marks(0, 400, 60);
-    contention_queues.delete();
-    for (int i = 0; i < 10; i++) begin
-      contention_queues.push_back(9 + 16 * (i * 13 % 128));
-    end
     generator = GENERATE_MERGE;
-    wait_cycles(3000);
+    for (int b = 0; b < 16; b++) begin
+      contention_queues.delete();
+      for (int i = 0; i < 10; i++) begin
+        contention_queues.push_back((b + 9) % 16 + 16 * ((i * 13 + b) % 128));
+      end
+      wait_cycles(200);
+    end
     quiesce();
     check_status(32'h0000_01FF, "merging");
     final_check();
@@ -2096,6 +2307,57 @@ module occupancy_monitor_tb;
     expect_register(ADDRESS_PARITY_QUEUE, 32'h8000_0000 | third, 32'hFFFF_FFFF, 2'd0, "found by the sweep");
     clear_status();
 
+    // A captured error, then a second one found in each cycle around a STATUS clear: the sticky bit
+    // and the capture must agree, whichever the block takes first. Every bank finds errors.
+    for (int i = 0; i < 32; i++) begin
+      int offset;
+      int tag;
+      int unsigned q;
+      int unsigned length;
+      bit [31:0] status_word;
+      bit [31:0] capture;
+      bit [1:0] status;
+      offset = (i % 16) - 6;
+      for (int k = 0; k < 2; k++) begin
+        q = (i % 16) + 16 * random_below(128);
+        ring_write(ADDRESS_PARITY_INJECT, 32'h8000_0000 | q);
+        model.inject_queue = q;
+        row = empty_row();
+        set_lane(row, random_below(4), q, random_range(0, 5000));
+        row_queue.push_back(row);
+        wait_cycles(20);
+        if (k == 0) begin
+          row = empty_row();
+          set_lane(row, 4 + random_below(4), q, 0);
+          row_queue.push_back(row);
+          wait_cycles(20);
+        end
+      end
+      row = empty_row();
+      length = random_range(0, 16383);
+      set_lane(row, random_below(4), q, length);
+      set_lane(row, 4 + random_below(4), q, random_below(length + 1));
+      if (offset >= 0) begin
+        row_queue.push_back(row);
+        wait_cycles(offset);
+        ring_queue_request(0, ADDRESS_STATUS, 32'h0000_0040, tag, 0);
+      end else begin
+        ring_queue_request(0, ADDRESS_STATUS, 32'h0000_0040, tag, 0);
+        wait_cycles(-offset);
+        row_queue.push_back(row);
+      end
+      wait_cycles(30);
+      write_done.delete(tag);
+      ring_read(ADDRESS_STATUS, status_word, status);
+      ring_read(ADDRESS_PARITY_QUEUE, capture, status);
+      if (capture[31] != status_word[STATUS_PARITY] || (capture[31] && capture[10:0] != 11'(q))) begin
+        report_error($sformatf("STATUS %08h and PARITY_QUEUE %08h for queue %0d, clear %0d cycles after its row",
+                               status_word, capture, q, offset));
+      end
+      clear_status();
+      expect_register(ADDRESS_PARITY_QUEUE, 32'h0, 32'hFFFF_FFFF, 2'd0, "parity queue cleared");
+    end
+
     // An armed queue that nothing touches stays armed
     ring_write(ADDRESS_PARITY_INJECT, 32'h8000_0000 | first);
     wait_cycles(100);
@@ -2153,6 +2415,7 @@ module occupancy_monitor_tb;
     generator_index = 0;
     generator_dequeue = 0;
     hot_queue_id = 0;
+    hot_queue_both = 0;
     hot_port_base = 0;
     events_seen = 0;
     last_event_cycle = 0;
