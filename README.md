@@ -50,7 +50,8 @@ front of the pipeline then added about 25,000 cells.
   `flow/views.tcl`) and have been tried on a development database only.
 - A whole `signoff run` in both modes (`make signoff`), power, static IR drop, DRC and LVS.
 - Global-route congestion of the spine (design review R10).
-- The staging-merge proof reaches only depth 3; the bank proof closes by induction on Yices and on z3
+- The staging-merge proof reaches only depth 3. The bank proof closes by induction on Yices; on z3 it timed
+  out after the last timing changes to the update unit
   (`formal/README.rst`).
 - Mutants pass the sign-off bars; the surviving ones (for example the same-queue path of the two staging
   ports) still need better tests.
