@@ -85,11 +85,20 @@ place: $(BUILD)/3_3_place.odb
 $(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/func.sdc
 	$(OPENROAD) -log $(BUILD)/logs/3_3_place.log flow/place.tcl
 
+# Sign-off views of the memory macros: the kit's timing with no power of their own, since sign-off adds the
+# specification's 1.2 mW a macro (flow/macro_power_view.py says why)
+MACRO_VIEWS := $(BUILD)/macro_views/fakeregfile_128x64.lib $(BUILD)/macro_views/fakeregfile_64x64.lib
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+$(BUILD)/macro_views/%.lib: $(PLATFORM)/lib/NLDM/%.lib flow/macro_power_view.py
+	mkdir -p $(dir $@)
+	python3 flow/macro_power_view.py $< $@
+
 # Sign-off: the bench, and the constraints and taps of the placed design
-bench:
+bench: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j $(NUM_THREADS)
 
-early: $(BUILD)/3_3_place.odb
+early: $(BUILD)/3_3_place.odb $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb -j $(NUM_THREADS)
 
 # Own checks

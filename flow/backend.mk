@@ -72,7 +72,7 @@ test-checks: $(BUILD)/7_eco.gds
 # after a failed sign-off, so that one run shows every miss; the target fails if any of them failed.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) eco views
+	$(MAKE) eco views macro-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) checks || status=1; \

@@ -34,8 +34,11 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 
 # Tree
 # No non-default rule on the tree's nets, since repair after the tree can stop on one (ODB-0445).
+# Buffers every 40 um at most along the trunk and at branch ends farther than that: the first pass had trunk nets
+# of 80 to 157 um with one BUFx12f each, and the leaf buffers' inputs there reached 98 ps of slew at typical.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 40 -branching_point_buffers_distance 40 \
     -repair_clock_nets -apply_ndr none
 
 # Timing pin of an odb instance terminal
@@ -316,7 +319,9 @@ estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # Repair
-repair_design
+# Slew and capacitance keep a margin, since detailed routing adds to the estimate: with none, 1,364 pins were over
+# the slow corner's 320 ps after extraction.
+repair_design -slew_margin 15 -cap_margin 15
 
 # Setup repair closes the last tens of picoseconds. A miss of more than a fifth of the core period lies in the
 # logic, and repair on it ran for hours without a pass, so it is skipped then and the miss stays in the report.
@@ -330,6 +335,9 @@ if {$setup_wns > -250.0} {
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 30} message]} {
     puts "cts: hold repair stopped: $message"
 }
+# What the buffers at the drivers leave (RSZ-0064: most are scan inputs, whose drivers also start setup-critical
+# paths) gets a delay cell at the endpoint pin. Sign-off's hold came out 9 ps better than the tree's estimate.
+puts "cts: [repair_hold_at_pins 10 3] delay cells at hold endpoints"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -43,8 +43,8 @@ close $adjustment_file
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Repair on global-route parasitics
-repair_design
+# Repair on global-route parasitics, with the tree stage's margins
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt

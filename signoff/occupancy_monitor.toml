@@ -24,23 +24,25 @@ modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
+# Timing views: the kit's, less its placeholder power, written by make macro-views (flow/macro_power_view.py),
+# so that each macro draws the specification's 1.2 mW from power.macro_mw and nothing more
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/occupancy_monitor/macro_views/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/occupancy_monitor/macro_views/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
 
 
 # Feed points of the drop analysis at the assumed bump grid: each rail on a 40 um grid on its M9 straps,
 # the two rails offset by half a pitch. They follow the outline, which follows the synthesized area.
 [power]
-sources.VDD = [["M9", 10.360, 12.160], ["M9", 10.360, 52.160], ["M9", 10.360, 92.160], ["M9", 10.360, 132.160], ["M9", 10.360, 172.160], ["M9", 50.360, 12.160], ["M9", 50.360, 52.160], ["M9", 50.360, 92.160], ["M9", 50.360, 132.160], ["M9", 50.360, 172.160], ["M9", 90.360, 12.160], ["M9", 90.360, 52.160], ["M9", 90.360, 92.160], ["M9", 90.360, 132.160], ["M9", 90.360, 172.160], ["M9", 130.360, 12.160], ["M9", 130.360, 52.160], ["M9", 130.360, 92.160], ["M9", 130.360, 132.160], ["M9", 130.360, 172.160], ["M9", 170.360, 12.160], ["M9", 170.360, 52.160], ["M9", 170.360, 92.160], ["M9", 170.360, 132.160], ["M9", 170.360, 172.160], ["M9", 210.360, 12.160], ["M9", 210.360, 52.160], ["M9", 210.360, 92.160], ["M9", 210.360, 132.160], ["M9", 210.360, 172.160], ["M9", 250.360, 12.160], ["M9", 250.360, 52.160], ["M9", 250.360, 92.160], ["M9", 250.360, 132.160], ["M9", 250.360, 172.160]]
+sources.VDD = [["M9", 9.660, 12.160], ["M9", 9.660, 52.160], ["M9", 9.660, 92.160], ["M9", 9.660, 132.160], ["M9", 9.660, 172.160], ["M9", 49.660, 12.160], ["M9", 49.660, 52.160], ["M9", 49.660, 92.160], ["M9", 49.660, 132.160], ["M9", 49.660, 172.160], ["M9", 89.660, 12.160], ["M9", 89.660, 52.160], ["M9", 89.660, 92.160], ["M9", 89.660, 132.160], ["M9", 89.660, 172.160], ["M9", 129.660, 12.160], ["M9", 129.660, 52.160], ["M9", 129.660, 92.160], ["M9", 129.660, 132.160], ["M9", 129.660, 172.160], ["M9", 169.660, 12.160], ["M9", 169.660, 52.160], ["M9", 169.660, 92.160], ["M9", 169.660, 132.160], ["M9", 169.660, 172.160], ["M9", 209.660, 12.160], ["M9", 209.660, 52.160], ["M9", 209.660, 92.160], ["M9", 209.660, 132.160], ["M9", 209.660, 172.160], ["M9", 249.660, 12.160], ["M9", 249.660, 52.160], ["M9", 249.660, 92.160], ["M9", 249.660, 132.160], ["M9", 249.660, 172.160]]
 sources.VSS = [["M9", 27.160, 32.160], ["M9", 27.160, 72.160], ["M9", 27.160, 112.160], ["M9", 27.160, 152.160], ["M9", 67.160, 32.160], ["M9", 67.160, 72.160], ["M9", 67.160, 112.160], ["M9", 67.160, 152.160], ["M9", 107.160, 32.160], ["M9", 107.160, 72.160], ["M9", 107.160, 112.160], ["M9", 107.160, 152.160], ["M9", 147.160, 32.160], ["M9", 147.160, 72.160], ["M9", 147.160, 112.160], ["M9", 147.160, 152.160], ["M9", 187.160, 32.160], ["M9", 187.160, 72.160], ["M9", 187.160, 112.160], ["M9", 187.160, 152.160], ["M9", 227.160, 32.160], ["M9", 227.160, 72.160], ["M9", 227.160, 112.160], ["M9", 227.160, 152.160], ["M9", 267.160, 32.160], ["M9", 267.160, 72.160], ["M9", 267.160, 112.160], ["M9", 267.160, 152.160]]
 
 [[inserted]]
