@@ -2187,6 +2187,57 @@ module occupancy_monitor_tb;
     clear_status();
     model.exact_events = 0;
 
+    // Both staging ports on one queue, onto its waiting entry. The queue's second enqueue is third in
+    // its row, so it waits in a slot and is granted together with the dequeue of the next row. A record
+    // read takes the bank slot at about that time, so the entry of the first enqueue is still waiting.
+    // Each round takes five entries, so six rounds put that entry on every staging entry of the bank.
+    for (int b = 0; b < 16; b++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        for (int round = 0; round < 6; round++) begin
+          int unsigned picked [5];
+          int tag;
+          bit repeated;
+          for (int k = 0; k < 5; k++) begin
+            do begin
+              picked[k] = b + 16 * random_below(128);
+              repeated = 0;
+              for (int i = 0; i < k; i++) begin
+                repeated |= (picked[i] == picked[k]);
+              end
+            end while (repeated || shadow_depth[picked[k]] > 1000);
+          end
+          row = empty_row();
+          set_lane(row, 0, picked[4], 3);
+          row_queue.push_back(row);
+          wait_cycles(10);
+          if (offset < 0) begin
+            ring_queue_request(0, ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(picked[4])}, tag, 0);
+            wait_cycles(1);
+          end
+          row = empty_row();
+          set_lane(row, 0, picked[1], 3);
+          set_lane(row, 1, picked[0], 5);
+          row_queue.push_back(row);
+          row = empty_row();
+          set_lane(row, 0, picked[2], 2);
+          set_lane(row, 1, picked[3], 2);
+          set_lane(row, 2, picked[0], 4);
+          row_queue.push_back(row);
+          row = empty_row();
+          set_lane(row, 4, picked[0], 6);
+          row_queue.push_back(row);
+          if (offset >= 0) begin
+            wait_cycles(offset);
+            ring_queue_request(0, ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(picked[4])}, tag, 0);
+          end
+          wait_cycles(30);
+          write_done.delete(tag);
+        end
+      end
+    end
+    quiesce();
+    check_status(32'h0000_01FF, "both ports on one queue");
+
     // Groups of one kind behind a crowded bank, so that waiting entries absorb later rows
     set_marks(0, 400, 60);
     generator = GENERATE_MERGE;
