@@ -65,14 +65,20 @@ and no block wiring on M1 to M5. Block signals stay on M1 to M7, and M8 and M9 c
 Power
 -----
 
-The block has rails on M1 and M2, straps on M5, M6 and M7, and a dense mesh on M8 and M9. The chip feeds it on
-M9. Static IR drop is judged with feed points on an assumed bump grid of 40 um for each rail on M9. If the
-chip's bumps or its grid above the block differ, the IR drop must be rerun with the chip's feed points.
+The block has rails on M1 and M2, straps on M5, M6 and M7, and a dense mesh on M8 and M9 (straps of 1.5 um, one
+of each rail every 5 um). The chip feeds it on M9. Static IR drop is judged with feed points on an assumed bump
+grid of 40 um for each rail on M9, the two rails offset by half a pitch in each direction. The points are listed
+in the sign-off configuration and written by the power grid stage. If the chip's bumps or its grid above the
+block differ, the IR drop must be rerun with the chip's feed points.
 
 The block's limit is 3% on each rail, measured from its M9 feed points. Drops add through the hierarchy, so the
 3% is the block's share only, and the bumps, the package and any chip grid above M9 must fit in the chip's own
-part of its budget. Each SRAM macro is assumed to draw 1.2 mW (24 macros, 28.8 mW). Power figures from the
-project's own macro models are estimates.
+part of its budget. Each SRAM macro is assumed to draw 1.2 mW (24 macros, 28.8 mW). The kit's Liberty for the
+macros carries placeholder power of its own (an energy of 1.345 on every edge of each of the two clock pins,
+4.3 mW a macro at 800 MHz, plus 129 uW of leakage), and the sign-off power adds the assumed 1.2 mW to whatever
+Liberty states. Sign-off therefore reads a copy of the kit's view without its power groups, written at build time
+by ``make macro-views``, so that each macro draws the assumed 1.2 mW. Its timing is the kit's. With the kit's
+view as it is, the macros alone would draw 135 mW.
 
 Scan
 ----
