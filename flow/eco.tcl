@@ -25,14 +25,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Every wire routes again after a change (below), so the repair keeps 10 ps of setup and hold in hand for the
+# difference between this extraction and the next.
+set route_arguments [list -verbose 1]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+repair_timing -setup -setup_margin 10 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
 }
-repair_hold_at_pins 5 3 0
+repair_hold_at_pins 10 3 0
 
 # Only new and resized cells move; every other cell is locked through legalization
 set changed {}
@@ -50,57 +53,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# Nets whose pins changed or moved lose their wires and are routed again, and so do the nets of every cell
-# within reach of a changed one: an incremental detailed route stopped after 13 minutes on a pin without an access
-# point (DRT-1231), a scan enable pin beside a new hold cell on a net that was not touched.
-set reach_um 2.0
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round($reach_um * $dbu)}]
-set touched {}
-proc touch_nets {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set ::touched [$net getName] $net
-    }
-}
-# Cells by row band, so that neighbours are found without a pass over the whole block for each change
-set bands {}
-set band_height [expr {5 * $reach}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend bands [expr {[$box yMin] / $band_height}] $inst
-}
-set neighbours 0
-foreach inst $changed {
-    touch_nets $inst
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set band [expr {$y0 / $band_height}]} {$band <= $y1 / $band_height} {incr band} {
-        if {![dict exists $bands $band]} continue
-        foreach other [dict get $bands $band] {
-            set near [$other getBBox]
-            if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-            touch_nets $other
-            incr neighbours
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to reroute, those of [llength $changed] changed cells and $neighbours cells near them"
+# Routing after the repair
+# An incremental detailed route stopped twice on the routed design with DRT-1231, a pin without an access point
+# inside the router's window: first a scan enable pin beside a new hold cell on a net that was not touched, then,
+# with the nets of every cell within 2 um of a change rerouted too, the data pins of two flops; the second attempt
+# cost 45 minutes before it stopped. So every signal wire is removed and all nets route again from the guides,
+# which took 55 minutes on this design and is the same route as the routing stage's. With no cell changed the
+# routed wires stay as they are.
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Should a pin still have no access point, every signal wire goes and all nets route again from the guides.
-if {[catch {detailed_route -verbose 1 -output_drc $reports/7_eco_drc.rpt} message]} {
-    puts "eco: incremental detailed route stopped: $message"
+if {[llength $changed] > 0} {
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -111,11 +73,13 @@ if {[catch {detailed_route -verbose 1 -output_drc $reports/7_eco_drc.rpt} messag
         }
     }
     puts "eco: wires of $rerouted nets removed, routing all of them again"
-    detailed_route -verbose 1 -output_drc $reports/7_eco_drc.rpt
+    detailed_route {*}$route_arguments -output_drc $reports/7_eco_drc.rpt
+} else {
+    puts "eco: no cell changed, the routed wires stay"
 }
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/7_eco_antennas.txt]} {incr round} {
     repair_antennas
-    detailed_route -verbose 1 -output_drc $reports/7_eco_drc.rpt
+    detailed_route {*}$route_arguments -output_drc $reports/7_eco_drc.rpt
 }
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
 
