@@ -2238,6 +2238,84 @@ module occupancy_monitor_tb;
     quiesce();
     check_status(32'h0000_01FF, "both ports on one queue");
 
+    // Both staging ports on one queue, four dequeue lanes each, onto a waiting entry that holds only
+    // enqueues. The queue's enqueue is fourth in its row, so its entry waits behind three others, and
+    // the dequeues of the next row wait in a slot to be granted together with those of the row after.
+    // Port 1 must take an entry of its own, because eight lanes exceed one entry and their lengths
+    // exceed its 16-bit dequeue sum. The record read of another queue takes the bank slot, so that the
+    // enqueues of the last row still find the waiting entry. Merged behind its dequeues, they would
+    // cross the high mark of profile 5, which the queue's real depths stay under.
+    set_marks(5, 200000, 0);
+    for (int b = 0; b < 16; b++) begin
+      for (int offset = 1; offset <= 3; offset++) begin
+        for (int round = 0; round < 2; round++) begin
+          int unsigned picked [5];
+          int unsigned remaining;
+          int tag;
+          bit repeated;
+          for (int k = 0; k < 5; k++) begin
+            do begin
+              picked[k] = b + 16 * random_below(128);
+              repeated = 0;
+              for (int i = 0; i < k; i++) begin
+                repeated |= (picked[i] == picked[k]);
+              end
+            end while (repeated || shadow_depth[picked[k]] > 1000);
+          end
+          set_profile(picked[0], 5);
+
+          // Depth for eight full dequeues
+          for (int i = 0; i < 3; i++) begin
+            row = empty_row();
+            for (int lane = 0; lane < 4; lane++) begin
+              set_lane(row, lane, picked[0], 16383);
+            end
+            row_queue.push_back(row);
+          end
+          wait_cycles(20);
+
+          // Waiting entry, two groups of four dequeues, enqueues behind them
+          row = empty_row();
+          set_lane(row, 0, picked[1], 3);
+          set_lane(row, 1, picked[2], 3);
+          set_lane(row, 2, picked[3], 3);
+          set_lane(row, 3, picked[0], 100);
+          row_queue.push_back(row);
+          for (int i = 0; i < 2; i++) begin
+            row = empty_row();
+            for (int lane = 4; lane < 8; lane++) begin
+              set_lane(row, lane, picked[0], 16383);
+            end
+            row_queue.push_back(row);
+          end
+          row = empty_row();
+          for (int lane = 0; lane < 3; lane++) begin
+            set_lane(row, lane, picked[0], 16383);
+          end
+          row_queue.push_back(row);
+          wait_cycles(offset);
+          ring_queue_request(0, ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(picked[4])}, tag, 0);
+          wait_cycles(30);
+          write_done.delete(tag);
+          check_record(picked[0]);
+
+          // Empty the queue again
+          remaining = shadow_depth[picked[0]];
+          while (remaining > 0) begin
+            row = empty_row();
+            for (int lane = 4; lane < 8 && remaining > 0; lane++) begin
+              set_lane(row, lane, picked[0], (remaining > 16383) ? 16383 : remaining);
+              remaining -= (remaining > 16383) ? 16383 : remaining;
+            end
+            row_queue.push_back(row);
+          end
+          wait_cycles(20);
+        end
+      end
+    end
+    quiesce();
+    check_status(32'h0000_01FF, "eight dequeue lanes of one queue on both ports");
+
     // Groups of one kind behind a crowded bank, so that waiting entries absorb later rows
     set_marks(0, 400, 60);
     generator = GENERATE_MERGE;
