@@ -189,6 +189,8 @@ module staging_queue #(
 
   // Lengths are zero beyond the count, so appending is a constant shift and an OR, selected by the count
   assign both_length = append_length(in_length[0], in_length[1], in_enqueues[0]);
+  // Three bits hold a merged count, which never exceeds four lanes. Two full groups reach eight, so the merge
+  // target check below adds the counts in four bits.
   assign both_enqueues = in_enqueues[0] + in_enqueues[1];
   assign both_dequeues = in_dequeues[0] + in_dequeues[1];
   assign same_queue = in_valid[0] & in_valid[1] & (in_local[0] == in_local[1]);
@@ -214,8 +216,8 @@ module staging_queue #(
                        & lanes_fit(entry_enqueues[j], entry_dequeues[j], in_enqueues[1], in_dequeues[1]);
       target_both[j] = target_first[j]
                      & (((entry_dequeues[j] == 3'd0) & (in_dequeues[0] == 3'd0)) | (in_enqueues[1] == 3'd0))
-                     & ((4'(entry_enqueues[j]) + 4'(both_enqueues)) <= 4'd4)
-                     & ((4'(entry_dequeues[j]) + 4'(both_dequeues)) <= 4'd4);
+                     & ((4'(entry_enqueues[j]) + 4'(in_enqueues[0]) + 4'(in_enqueues[1])) <= 4'd4)
+                     & ((4'(entry_dequeues[j]) + 4'(in_dequeues[0]) + 4'(in_dequeues[1])) <= 4'd4);
     end
   end
 
