@@ -655,7 +655,7 @@ module bank_rmw_check #(
 
   always_comb begin
     if (started) begin
-      cover (bank.staging.merge_first);
+      cover (|(bank.staging.write_first & bank.staging.entry_valid));
       cover (forward_near & (read_item.kind == KIND_UPDATE) & (write_item.kind == KIND_UPDATE));
       cover (forward_far & (read_item.kind == KIND_UPDATE) & (result_item.kind == KIND_UPDATE));
       cover (head_valid & (take_record | take_sweep));

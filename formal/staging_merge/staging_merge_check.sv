@@ -1,16 +1,19 @@
 // Formal harness of the staging queue merges
 //
-// Each written group is applied at once, in port order, to a group shadow of
+// Each granted group is applied at once, in port order, to a group shadow of
 // its queue, and each issued entry to an entry shadow. In every cycle the
-// entry shadow, advanced over the waiting entries of its queue in ring order,
-// must equal the group shadow in depth, peak, flag and enqueue lane count,
-// which is what makes merging exact. The marks are fixed per queue with high
-// above low and the records start in a state the rule can reach. The shadows
-// are SHADOW_BITS wide, which is exact while depths stay below the ceiling.
+// entry shadow, advanced over the waiting entries of its queue in ring order
+// and then over the groups still in the port registers, must equal the group
+// shadow in depth, peak, flag and enqueue lane count, which is what makes
+// merging exact. The marks are fixed per queue with high above low and the
+// records start in a state the rule can reach. The shadows are SHADOW_BITS
+// wide, and a grant is only made while the group shadow stays below CEILING,
+// where the narrow rule equals the 20-bit one.
 module staging_merge_check #(
   parameter int DEPTH = 6,
   parameter int LENGTH_BITS = 1,
-  parameter int SHADOW_BITS = 7
+  parameter int SHADOW_BITS = 7,
+  parameter bit DEQUEUE_PAIRS = 1'b1
 ) (
   input  logic                       core_clk,
 
@@ -35,6 +38,7 @@ module staging_merge_check #(
 );
 
   localparam int W = SHADOW_BITS;
+  localparam logic [W-1:0] CEILING = W'((1 << W) - 16);
 
   typedef struct packed {
     logic [W-1:0] depth;
@@ -74,6 +78,18 @@ module staging_merge_check #(
     end
     next.lanes = record.lanes + 8'(enqueues);
     apply_update = next;
+  endfunction
+
+  function automatic logic consistent(input shadow_t record, input logic [W-1:0] high, input logic [W-1:0] low);
+    consistent = record.flag ? (record.depth > low) : (record.depth < high);
+  endfunction
+
+  function automatic logic one_hot(input logic [DEPTH-1:0] value);
+    one_hot = (value != '0) & ((value & (value - DEPTH'(1))) == '0);
+  endfunction
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] position);
+    rotate = {position[DEPTH-2:0], position[DEPTH-1]};
   endfunction
 
   logic started = 1'b0;
@@ -154,7 +170,8 @@ module staging_merge_check #(
   end
 
   // Grants as the grant stage makes them: port 1 only with port 0, one
-  // candidate each, never the same one twice, within the credits
+  // candidate each, never the same one twice, within the credits. Each bit
+  // of the credit return gives back one credit.
   logic [2:0] credit = 3'(DEPTH);
   logic [1:0] granted;
 
@@ -164,7 +181,7 @@ module staging_merge_check #(
     if (core_reset) begin
       credit <= 3'(DEPTH);
     end else begin
-      credit <= credit - 3'(granted) + 3'(credit_return);
+      credit <= credit - 3'(granted) + 3'(credit_return[0]) + 3'(credit_return[1]);
     end
   end
 
@@ -188,6 +205,7 @@ module staging_merge_check #(
   logic [1:0][3:0][13:0] in_length;
   logic [1:0][2:0]       in_enqueues;
   logic [1:0][15:0]      in_dequeue_sum;
+  logic [1:0][2:0]       in_dequeues;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -195,13 +213,48 @@ module staging_merge_check #(
       in_length[p] = '0;
       in_enqueues[p] = '0;
       in_dequeue_sum[p] = '0;
+      in_dequeues[p] = '0;
       for (int c = 0; c < 2; c++) begin
         if (port_select[p][c]) begin
           in_local[p] = candidate_local[c];
           in_length[p] = candidate_length[c];
           in_enqueues[p] = candidate_enqueues[c];
           in_dequeue_sum[p] = candidate_dequeue_sum[c];
+          in_dequeues[p] = candidate_dequeues[c];
         end
+      end
+    end
+  end
+
+  // Both ports on one queue with four dequeues each, left out when
+  // DEQUEUE_PAIRS is clear
+  always_comb begin
+    if (~DEQUEUE_PAIRS) begin
+      assume (~(port_valid[1] & (in_local[0] == in_local[1]) & (in_dequeues[0] == 3'd4) & (in_dequeues[1] == 3'd4)));
+    end
+  end
+
+  // Granted groups on their way through the port registers
+  logic [1:0]            pending_valid;
+  logic [1:0][6:0]       pending_local;
+  logic [1:0][3:0][13:0] pending_length;
+  logic [1:0][2:0]       pending_enqueues;
+  logic [1:0][15:0]      pending_dequeue_sum;
+  logic [1:0][2:0]       pending_dequeues;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= port_valid;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (port_valid[p]) begin
+        pending_local[p] <= in_local[p];
+        pending_length[p] <= in_length[p];
+        pending_enqueues[p] <= in_enqueues[p];
+        pending_dequeue_sum[p] <= in_dequeue_sum[p];
+        pending_dequeues[p] <= in_dequeues[p];
       end
     end
   end
@@ -211,6 +264,7 @@ module staging_merge_check #(
   shadow_t [1:0] entry_shadow;
   shadow_t [1:0] group_next;
   shadow_t [1:0] entry_next;
+  shadow_t [1:0] group_first;
 
   always_comb begin
     group_next = group_shadow;
@@ -222,6 +276,9 @@ module staging_merge_check #(
                                        high_mark[q], low_mark[q]);
         end
       end
+      if (p == 0) begin
+        group_first = group_next;
+      end
     end
     for (int q = 0; q < 2; q++) begin
       if (issue & (head_local == tracked_queue[q])) begin
@@ -231,12 +288,19 @@ module staging_merge_check #(
     end
   end
 
-  // The first records are free but reachable
+  // The first records are free but reachable, and no grant takes a record
+  // to the ceiling. Only grants are held back by this, so every trace whose
+  // records stay below the ceiling group by group is covered.
   always_comb begin
     if (~started) begin
       for (int q = 0; q < 2; q++) begin
-        assume (start_depth[q] < W'(1 << (W - 1)));
+        assume (start_depth[q] < CEILING);
         assume (start_flag[q] ? (start_depth[q] > low_mark[q]) : (start_depth[q] < high_mark[q]));
+      end
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        assume (group_first[q].depth < CEILING);
+        assume (group_next[q].depth < CEILING);
       end
     end
   end
@@ -256,68 +320,212 @@ module staging_merge_check #(
     end
   end
 
-  // Entry shadows advanced over the waiting entries
-  logic [1:0]    drained;
-  logic [3:0]    entries_used;
-  shadow_t [1:0] entry_ahead;
-  logic          reachable;
-
-  function automatic logic consistent(input shadow_t record, input logic [W-1:0] high, input logic [W-1:0] low);
-    consistent = record.flag ? (record.depth > low) : (record.depth < high);
-  endfunction
+  // Waiting entries in ring order from the head
+  logic [DEPTH-1:0]      age_position [DEPTH];
+  logic [DEPTH-1:0]      age_valid;
+  logic [DEPTH-1:0]      age_young;
+  logic [DEPTH-1:0]      age_second;
+  logic [3:0]            entries_used;
+  logic [DEPTH-1:0]      tail_expected;
 
   always_comb begin
-    logic [2:0]  slot;
-    logic        valid;
-    logic [6:0]  queue;
-    logic [2:0]  enqueues;
-    logic [55:0] length;
-    logic [15:0] dequeue_sum;
+    logic [DEPTH-1:0] position;
 
-    drained = '1;
+    position = staging.head_at;
     entries_used = '0;
-    entry_ahead = entry_shadow;
-    reachable = consistent(entry_shadow[0], high_mark[0], low_mark[0])
-              & consistent(entry_shadow[1], high_mark[1], low_mark[1]);
-    for (int j = 0; j < DEPTH; j++) begin
-      entries_used = entries_used + 4'(staging.entry_valid[j]);
-    end
+    tail_expected = staging.head_at;
     for (int age = 0; age < DEPTH; age++) begin
-      slot = (4'(staging.head) + 4'(age) >= 4'(DEPTH)) ? 3'(4'(staging.head) + 4'(age) - 4'(DEPTH))
-                                                      : 3'(4'(staging.head) + 4'(age));
-      valid = 1'b0;
-      queue = '0;
-      enqueues = '0;
-      length = '0;
-      dequeue_sum = '0;
+      age_position[age] = position;
+      age_valid[age] = |(position & staging.entry_valid);
+      age_young[age] = |(position & staging.entry_young);
+      age_second[age] = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
-        if (slot == 3'(j)) begin
-          valid = staging.entry_valid[j];
-          queue = staging.entry_local[j];
-          enqueues = staging.entry_enqueues[j];
-          length = staging.entry_length[j];
-          dequeue_sum = staging.entry_dequeue_sum[j];
+        if (position[j]) begin
+          age_second[age] = staging.entry_local[j] == tracked_queue[1];
         end
       end
+      entries_used = entries_used + 4'(age_valid[age]);
+      position = rotate(position);
+    end
+    for (int age = DEPTH - 1; age >= 0; age--) begin
+      if (~age_valid[age]) begin
+        tail_expected = age_position[age];
+      end
+    end
+  end
+
+  // Youngest entry of each queue, from the tail backwards
+  logic [DEPTH-1:0] young_expected;
+
+  always_comb begin
+    logic [1:0] seen;
+
+    seen = '0;
+    for (int age = DEPTH - 1; age >= 0; age--) begin
+      young_expected[age] = 1'b0;
+      if (age_valid[age]) begin
+        young_expected[age] = ~seen[age_second[age]];
+        seen[age_second[age]] = 1'b1;
+      end
+    end
+  end
+
+  // Merge decisions of the ring, for the record before each new entry
+  logic [DEPTH-1:0] keep;
+  logic             merge_first;
+  logic             merge_second;
+  logic             allocate_first;
+  logic             allocate_second;
+  logic [DEPTH-1:0] new_first;
+  logic [DEPTH-1:0] new_second;
+
+  always_comb begin
+    keep = issue ? ~staging.head_at : '1;
+    merge_first = |(staging.target_first & keep);
+    merge_second = staging.same_queue ? (merge_first ? |(staging.target_both & keep) : staging.fit_both)
+                                      : |(staging.target_second & keep);
+    allocate_first = pending_valid[0] & ~merge_first;
+    allocate_second = pending_valid[1] & ~merge_second;
+    new_first = allocate_first ? staging.tail_at : '0;
+    new_second = allocate_second ? (allocate_first ? rotate(staging.tail_at) : staging.tail_at) : '0;
+  end
+
+  // Records of its queue before and after each granted group and each
+  // waiting entry, kept as the groups are granted and written. These only
+  // name the intermediate records, so a wrong value can make a check fail but
+  // never hide a difference.
+  shadow_t [1:0] pending_before;
+  shadow_t [1:0] pending_after;
+  shadow_t [DEPTH-1:0] entry_before;
+  shadow_t [DEPTH-1:0] entry_after;
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (port_valid[p]) begin
+        if (p == 0) begin
+          pending_before[p] <= group_shadow[in_local[p] == tracked_queue[1]];
+          pending_after[p] <= group_first[in_local[p] == tracked_queue[1]];
+        end else begin
+          pending_before[p] <= group_first[in_local[p] == tracked_queue[1]];
+          pending_after[p] <= group_next[in_local[p] == tracked_queue[1]];
+        end
+      end
+    end
+    for (int j = 0; j < DEPTH; j++) begin
+      if (new_first[j]) begin
+        entry_before[j] <= pending_before[0];
+      end else if (new_second[j]) begin
+        entry_before[j] <= pending_before[1];
+      end
+      if (staging.write_second[j]) begin
+        entry_after[j] <= pending_after[1];
+      end else if (staging.write_first[j]) begin
+        entry_after[j] <= pending_after[0];
+      end
+    end
+  end
+
+  // Each waiting entry and each group in the port registers takes the record
+  // before it to the record after it
+  logic [DEPTH-1:0] entry_steps;
+  logic [1:0]       pending_steps;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      logic second;
+
+      second = staging.entry_local[j] == tracked_queue[1];
+      entry_steps[j] = apply_update(entry_before[j], staging.entry_enqueues[j], staging.entry_length[j],
+                                    staging.entry_dequeue_sum[j], high_mark[second], low_mark[second])
+                     == entry_after[j];
+    end
+    for (int p = 0; p < 2; p++) begin
+      logic second;
+
+      second = pending_local[p] == tracked_queue[1];
+      pending_steps[p] = apply_update(pending_before[p], pending_enqueues[p], pending_length[p],
+                                      pending_dequeue_sum[p], high_mark[second], low_mark[second])
+                       == pending_after[p];
+    end
+  end
+
+  // The waiting entries in ring order, then the port registers, chain up:
+  // each starts from the record the one before it in its queue left, the
+  // first from the entry shadow, and the last leaves the group shadow.
+  // Together with the steps above this is the entry shadow advanced over all
+  // of them.
+  localparam int ITEMS = DEPTH + 2;
+
+  logic [ITEMS-1:0] item_valid;
+  logic [ITEMS-1:0] item_second;
+  shadow_t          item_before [ITEMS];
+  shadow_t          item_after [ITEMS];
+  logic [1:0]       drained;
+  shadow_t [1:0]    chain_end;
+  logic             chain_holds;
+  logic             reachable;
+  logic             below_ceiling;
+
+  always_comb begin
+    for (int age = 0; age < DEPTH; age++) begin
+      item_valid[age] = age_valid[age];
+      item_second[age] = age_second[age];
+      item_before[age] = '0;
+      item_after[age] = '0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (age_position[age][j]) begin
+          item_before[age] = entry_before[j];
+          item_after[age] = entry_after[j];
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      item_valid[DEPTH + p] = pending_valid[p];
+      item_second[DEPTH + p] = pending_local[p] == tracked_queue[1];
+      item_before[DEPTH + p] = pending_before[p];
+      item_after[DEPTH + p] = pending_after[p];
+    end
+  end
+
+  always_comb begin
+    drained = '1;
+    chain_end = entry_shadow;
+    chain_holds = 1'b1;
+    reachable = consistent(entry_shadow[0], high_mark[0], low_mark[0])
+              & consistent(entry_shadow[1], high_mark[1], low_mark[1]);
+    below_ceiling = (entry_shadow[0].depth < CEILING) & (entry_shadow[1].depth < CEILING);
+    for (int item = 0; item < ITEMS; item++) begin
       for (int q = 0; q < 2; q++) begin
-        if (valid & (queue == tracked_queue[q])) begin
+        if (item_valid[item] & (item_second[item] == q[0])) begin
           drained[q] = 1'b0;
-          entry_ahead[q] = apply_update(entry_ahead[q], enqueues, length, dequeue_sum, high_mark[q], low_mark[q]);
-          reachable = reachable & consistent(entry_ahead[q], high_mark[q], low_mark[q]);
+          chain_holds = chain_holds & (item_before[item] == chain_end[q]);
+          chain_end[q] = item_after[item];
+          reachable = reachable & consistent(item_after[item], high_mark[q], low_mark[q]);
+          below_ceiling = below_ceiling & (item_after[item].depth < CEILING);
         end
       end
     end
   end
 
-  // Checks; the flag against the marks is the invariant that merging relies on
+  // Checks on the records, the credits and the head
   always_comb begin
     if (started) begin
-      assert (reachable);
-      for (int q = 0; q < 2; q++) begin
-        assert (entry_ahead[q] == group_shadow[q]);
-        assert (group_shadow[q].depth < W'((1 << W) - 16));
+      assert (chain_holds);
+      for (int j = 0; j < DEPTH; j++) begin
+        if (staging.entry_valid[j]) begin
+          assert (entry_steps[j]);
+        end
       end
-      assert (4'(credit) + 4'(credit_return) + entries_used == 4'(DEPTH));
+      for (int p = 0; p < 2; p++) begin
+        if (pending_valid[p]) begin
+          assert (pending_steps[p]);
+        end
+      end
+      for (int q = 0; q < 2; q++) begin
+        assert (chain_end[q] == group_shadow[q]);
+      end
+      assert (6'(credit) + 6'(pending_valid[0]) + 6'(pending_valid[1]) + 6'(entries_used)
+              + 6'(staging.merge_pending) + 6'(credit_return[0]) + 6'(credit_return[1]) == 6'(DEPTH));
       assert (head_valid == (entries_used != '0));
       if (head_valid) begin
         assert (head_enqueues <= 3'd4);
@@ -329,10 +537,56 @@ module staging_merge_check #(
           end
         end
       end
+    end
+  end
+
+  // Invariants that make the checks inductive: the flag against the marks
+  // (which merging relies on), the records below the ceiling, a contiguous
+  // ring, the youngest flags, the port registers and the entry contents
+  always_comb begin
+    if (started) begin
+      assert (reachable);
+      assert (below_ceiling);
+      assert (one_hot(staging.head_at));
+      assert (staging.tail_at == tail_expected);
+      for (int age = 1; age < DEPTH; age++) begin
+        assert (~age_valid[age] | age_valid[age - 1]);
+      end
+      for (int age = 0; age < DEPTH; age++) begin
+        if (age_valid[age]) begin
+          assert (age_young[age] == young_expected[age]);
+        end
+      end
+      assert (staging.in_valid == pending_valid);
+      if (~DEQUEUE_PAIRS) begin
+        assert (~(pending_valid[1] & (pending_local[0] == pending_local[1])
+                  & (pending_dequeues[0] == 3'd4) & (pending_dequeues[1] == 3'd4)));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (pending_valid[p]) begin
+          assert ((pending_local[p] == tracked_queue[0]) | (pending_local[p] == tracked_queue[1]));
+          assert (pending_enqueues[p] <= 3'd4);
+          assert (pending_dequeues[p] <= 3'd4);
+          assert ((pending_enqueues[p] != 3'd0) | (pending_dequeues[p] != 3'd0));
+          assert (pending_dequeue_sum[p] <= 16'(pending_dequeues[p]) * 16'((1 << LENGTH_BITS) - 1));
+          for (int lane = 0; lane < 4; lane++) begin
+            assert (pending_length[p][lane] < 14'(1 << LENGTH_BITS));
+            if (3'(lane) >= pending_enqueues[p]) begin
+              assert (pending_length[p][lane] == '0);
+            end
+          end
+          assert (staging.in_local[p] == pending_local[p]);
+          assert (staging.in_length[p] == pending_length[p]);
+          assert (staging.in_enqueues[p] == pending_enqueues[p]);
+          assert (staging.in_dequeue_sum[p] == pending_dequeue_sum[p]);
+          assert (staging.in_dequeues[p] == pending_dequeues[p]);
+        end
+      end
       for (int j = 0; j < DEPTH; j++) begin
         if (staging.entry_valid[j]) begin
           assert (staging.entry_enqueues[j] <= 3'd4);
           assert (staging.entry_dequeues[j] <= 3'd4);
+          assert ((staging.entry_enqueues[j] != 3'd0) | (staging.entry_dequeues[j] != 3'd0));
           assert (staging.entry_dequeue_sum[j] <= 16'(staging.entry_dequeues[j]) * 16'((1 << LENGTH_BITS) - 1));
           assert ((staging.entry_local[j] == tracked_queue[0]) | (staging.entry_local[j] == tracked_queue[1]));
           for (int lane = 0; lane < 4; lane++) begin
@@ -349,11 +603,11 @@ module staging_merge_check #(
   // Reached within the depth
   always_comb begin
     if (started) begin
-      cover (staging.merge_first);
-      cover (staging.merge_second & staging.same_queue);
-      cover (staging.merge_second & ~staging.same_queue);
-      cover (port_valid[0] & (|staging.hit_first) & ~(|staging.target_first));
-      cover (issue & port_valid[0] & (in_local[0] == head_local));
+      cover (merge_first);
+      cover (staging.in_valid[1] & merge_second & staging.same_queue);
+      cover (staging.in_valid[1] & merge_second & ~staging.same_queue);
+      cover (pending_valid[0] & (|staging.hit_first) & ~(|staging.target_first));
+      cover (issue & pending_valid[0] & (pending_local[0] == head_local));
       cover (entries_used == 4'(DEPTH));
       cover (drained[0] & (entry_shadow[0].lanes >= 8'd6) & (entry_shadow[0].flag != first_flag[0]));
     end
