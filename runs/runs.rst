@@ -16,6 +16,8 @@ placement run 3             placement      -1,542      -10,106      9.5        \
 placement at 8 banks        placement      -849        -1,148       7.9        \-        \-     25,382
 place_final, 8 banks        placement      -8          -0.035       6.0        \-        \-     29,142
 first pass, 6_final         GDS            -15.4       -0.207       -44.7      0         0      30,636
+second pass, 6_final        GDS            -37.8       -0.304       -22.0      0         0      30,946
+clean run, 7_eco            sign-off       -50.4       -0.403       -8.7       0         0      31,136
 ==========================  =============  ==========  ===========  =========  ========  =====  ===========
 
 Records:
@@ -28,6 +30,8 @@ Records:
 - ``timing_closure.rst``: the RTL changes that took the 8-bank placement to its present timing
 
 - ``backend_first_pass.rst``: clock trees, routing, GDS and the whole sign-off run of the 8-bank design
+- ``backend_second_pass.rst``: power grid, macro power views, tree and repair margins, and the IR drop they gave
+- ``backend_clean_run.rst``: the first ``make signoff`` from a clean checkout, through the ECO stage and sign-off
 
 ``layout.png`` is the GDS of the routed design (written by ``flow/finish.tcl`` with ``flow/layout_image.py``),
 ``congestion.png`` the global-route congestion map (written by ``flow/congestion_map.py``). ``placed.png`` is the placed design of the revised RTL with its placement density.
