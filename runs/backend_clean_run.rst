@@ -96,7 +96,7 @@ check               result on 7_eco
 macro release       pass, 16 and 8 instances of the current macros
 SLVT share          pass, 1,326 of 181,251 cells (0.7%)
 keep-out            pass, no cell and no signal wire on M1 to M5 in it
-bank read slack     pass, worst 6.1 ps margin out of bank 6 macro 1 at the slow corner
+bank read slack     pass, worst read-path slack 11.4 ps, out of bank 6 macro 0 at the slow corner
 scan shift          pass, 24 chains, 18,690 flops, no mismatch
 reset outputs       pass, no unknown control output after reset
 clock slew          fail, tree buffer pins over 60 ps: 142 slow (worst 102.0 ps), 39 typical, 31 fast
