@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macros and pins placed from the data flow
+# Floorplan: frozen outline, macros and pins placed from the data flow
 
 source flow/platform.tcl
 read_db [checkpoint 2_1_scan]
@@ -29,18 +29,17 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The utilization counts over the core less the part of the keep-out inside it, so the die height H solves
-# (1.5 H - 2m)(H - 2m) - (H/5 - m)^2 = area / 0.52.
+# The die and the keep-out were frozen at RTL freeze and are no longer derived from the synthesized area; the
+# starting utilization is reported on them below.
 set margin $floorplan_margin
-set need [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set a [expr {$floorplan_aspect - $keepout_fraction ** 2}]
-set b [expr {-2.0 * $margin * ($floorplan_aspect + 1.0) + 2.0 * $keepout_fraction * $margin}]
-set c [expr {4.0 * $margin ** 2 - $margin ** 2 - $need}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [snap_up [expr {$die_height - 2 * $margin}] [expr {2 * $row_height}]]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [snap_up [expr {$floorplan_aspect * $die_height - 2 * $margin}] $site_width]
-set die_width [expr {$core_width + 2 * $margin}]
+lassign $die_outline die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {length pitch} [list $core_width $site_width $core_height [expr {2 * $row_height}]] {
+    if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+        error "floorplan: core length $length um is not a multiple of $pitch um"
+    }
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -53,7 +52,7 @@ set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 
 # Keep-out for the pipe's thermal and process monitor, in the northeast corner
-set keepout [snap_up [expr {$keepout_fraction * $die_height}] $row_height]
+set keepout $keepout_size
 set keepout_x0 [expr {$die_width - $keepout}]
 set keepout_y0 [expr {$die_height - $keepout}]
 set blockage [odb::dbBlockage_create $block [units $keepout_x0] [units $keepout_y0] [units $die_width] [units $die_height]]

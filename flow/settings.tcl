@@ -1,10 +1,10 @@
 # Flow settings by stage
 
 # Floorplan
-set floorplan_utilization 0.52
-set floorplan_aspect 1.5
+# Die and keep-out frozen at RTL freeze, from 52% starting utilization at 1.5:1 on the synthesis of that time
+set die_outline {285.93 190.62}
 set floorplan_margin 2.16
-set keepout_fraction 0.2
+set keepout_size 38.34
 set keepout_routing_layers {M1 M2 M3 M4 M5}
 set macro_halo 2.0
 set channel_width 16.0

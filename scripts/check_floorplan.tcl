@@ -53,10 +53,9 @@ if {$failed} {
 }
 
 # Flow settings
-verdict "setting utilization" [expr {$floorplan_utilization == 0.52}] "floorplan_utilization $floorplan_utilization"
-verdict "setting aspect" [expr {$floorplan_aspect == 1.5}] "floorplan_aspect $floorplan_aspect"
-verdict "setting keep-out" [expr {$keepout_fraction == 0.2 && $keepout_routing_layers eq {M1 M2 M3 M4 M5}}] \
-    "side $keepout_fraction of the height, routing blocked on $keepout_routing_layers"
+verdict "setting outline" [expr {$die_outline eq {285.93 190.62}}] "die_outline $die_outline, frozen at RTL freeze"
+verdict "setting keep-out" [expr {abs($keepout_size - 0.2 * [lindex $die_outline 1]) < 0.27 && $keepout_routing_layers eq {M1 M2 M3 M4 M5}}] \
+    "side $keepout_size um, routing blocked on $keepout_routing_layers"
 verdict "setting channels" [expr {$channel_width >= 14.0 && $macro_halo == 2.0}] \
     "channel $channel_width um, halo $macro_halo um"
 verdict "setting scan" [expr {$scan_chains_core == 23 && $scan_chains_telemetry == 1 && $scan_chain_max_length <= 1000}] \
@@ -89,7 +88,7 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
-set side [expr {$keepout_fraction * $die_height}]
+set side $keepout_size
 set keepout [list [expr {$die_x1 - $side}] [expr {$die_y1 - $side}] $die_x1 $die_y1]
 
 set area 0.0
@@ -106,8 +105,9 @@ verdict "utilization" [expr {abs($utilization - 0.52) <= 0.01}] [format "%.1f%% 
 
 # Outline
 set aspect [expr {$die_width / $die_height}]
-verdict "outline" [expr {abs($aspect - 1.5) <= 0.01 && [llength [$block getDieAreaPolygon]] <= 4}] \
-    [format "%.2f by %.2f um, %.3f:1, rectangular" $die_width $die_height $aspect]
+set die_area [expr {$die_width * $die_height}]
+verdict "outline" [expr {$aspect >= 1.49 && $aspect <= 1.51 && $die_area <= 54510 && [llength [$block getDieAreaPolygon]] <= 4}] \
+    [format "%.2f by %.2f um, %.0f um2, %.3f:1, rectangular" $die_width $die_height $die_area $aspect]
 
 # From here on, the placed design
 read_db $placed

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 instances; the ceiling is twice that
+# the specification's estimate is about 50,000 instances; the ceiling is twice that
 cells = 100000
 
 [limits]
@@ -101,3 +101,15 @@ max = 0
 [[goal]]
 figure = "bench_max_event_latency_cycles"
 max = 8
+
+# Outline frozen at RTL freeze: 52% starting utilization over the core less the keep-out gives 285.93 um by
+# 190.62 um, rectangular at 1.5:1 and wider than tall
+[[goal]]
+figure = "die_area_um2"
+max = 54510
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
