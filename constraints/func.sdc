@@ -25,13 +25,18 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
+# Clock path transition
+# The kit's 60 ps limit on clock pins, held at every corner so that the tree is built and checked against it
+set_max_transition -clock_path 60 [get_clocks {core_clk telemetry_clk}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set telemetry [at_mean_arrival telemetry_clk]
+source [file join [file dirname [info script]] reference.tcl]
+set core [port_reference core_clk]
+set telemetry [port_reference telemetry_clk]
 
 # Delta lanes
 set delta_in [get_ports {delta_valid[*] delta_queue[*] delta_length[*]}]

@@ -54,6 +54,25 @@ proc set_kit_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Via resistance for extraction
+# The kit's tech LEF gives the cut layers no resistance, so extraction took every via as a short and the flow's
+# setup read about 11 ps better than sign-off's on the same layout. The cut layers get the kit's estimate values,
+# which setRC.tcl holds in kilohms.
+proc set_cut_resistance {} {
+    global platform
+    set channel [open $platform/setRC.tcl r]
+    set text [read $channel]
+    close $channel
+    set count 0
+    foreach {line via resistance} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+        set layer [[ord::get_db_tech] findLayer $via]
+        if {$layer eq "NULL"} { error "set_cut_resistance: no layer $via in the technology" }
+        $layer setResistance [expr {1000.0 * $resistance}]
+        incr count
+    }
+    if {$count < 8} { error "set_cut_resistance: $count via resistances found in $platform/setRC.tcl" }
+}
+
 proc read_mode_constraints {mode} {
     read_sdc constraints/$mode.sdc
     read_sdc constraints/crossings.sdc

@@ -1,0 +1,58 @@
+Timing correlation with sign-off
+================================
+
+On the ``7_eco`` layout of commit ``a347ea2`` the flow's own report gave -38.9 ps of setup at the slow corner,
+and sign-off's slow session gave -50.4 ps on the same path, from ``delta_queue[55]`` to ``grant.row_rank[2]``.
+The flow's ECO repaired to +10 ps on its own reading, so an error of 11.5 ps was enough to leave the path
+failing at sign-off. Hold at the fast corner already agreed (-8.7 ps in the flow, -8.665 ps at sign-off).
+
+Cause
+-----
+
+We timed the same database and parasitics again in separate sessions, changing one input at a time.
+
+=====================================================================  =============  ==========
+session on the ``a347ea2`` 7_eco                                        slow WNS (ps)  TNS (ps)
+=====================================================================  =============  ==========
+flow report, slow and fast corners in one session                      -38.9          -246.9
+the same, extracted again with the kit's via resistances               -38.9          -246.9
+slow corner alone, kit Liberty                                         -55.5          -485.0
+slow corner alone, sequential Liberty without the clock gates' when    -55.5          -485.0
+slow and fast corners, reference register of the slow corner           -55.5          -485.0
+sign-off, slow session                                                 -50.4          -403.2
+=====================================================================  =============  ==========
+
+Neither the via resistance nor the clock gates' conditional arcs moved the figure. What moved it was the
+number of corners in the session. The port budgets count from a reference register that ``at_mean_arrival``
+picks nearest the mean clock arrival. With both corners loaded it takes the register nearest the mean at both,
+which was ``hist_switch.g_fifo[3].entries[100]`` at 385.5 ps at the slow corner. Alone, the slow corner takes
+one much nearer its own mean, 397.0 ps in sign-off's session and 402.1 ps in ours. Every input path into the
+block starts from that arrival, so the two-corner session read input setup 11.5 ps better than sign-off.
+
+The remaining 5.1 ps, on the pessimistic side, comes from the choice of reference register itself. The
+registers nearest the mean lie within a few picoseconds of each other, and sign-off's session, which reads its
+own export of the layout, picked a different one (``sweep.timer_prescale[3]``) from ours
+(``g_bank[2].queue_bank.staging.entry_dequeue_sum[39]``).
+
+Fix
+---
+
+``constraints/reference.tcl`` gives the port budgets their reference. With one corner loaded, as in every
+sign-off session, it returns ``at_mean_arrival`` unchanged. With several corners loaded it picks the register
+nearest the slow corner's mean. The flow's setup repair then works against the same arrival as sign-off's
+slow session, and reads 5 ps on the safe side. The extraction in the finish and ECO stages also sets the kit's
+via resistances on the cut layers now, as sign-off's extraction does, although on this layout it made no
+difference.
+
+==========================  ==================  ==================
+figure                      before (flow)       after (flow)
+==========================  ==================  ==================
+slow setup WNS              -38.9 ps            -55.5 ps
+sign-off slow setup WNS     -50.4 ps            -50.4 ps
+flow minus sign-off         +11.5 ps            -5.1 ps
+fast hold WNS               -8.7 ps             -8.7 ps
+sign-off fast hold WNS      -8.665 ps           -8.665 ps
+==========================  ==================  ==================
+
+All figures come from the ``a347ea2`` layout. The sessions were run by hand from the committed scripts with the
+build folder of that run; they are not part of ``make``.
