@@ -438,6 +438,30 @@ banks the bank mux on the read data also comes out of it.
 Macro inputs need 50 ps of hold at all corners plus the 10 ps hold uncertainty, which is why hold buffers sit
 on the macro inputs in the channel.
 
+The delta lane cycle is the deepest of the port cycles. Within its 652 ps the queue IDs are compared across the
+row, and each lane's rank in its group is registered in ``grant.row_rank`` together with the leaders and
+banks. On the routed layout this is 15 cell levels after the port buffer. The budget of that cycle at the slow
+corner is set out below. It leaves no room for hold delay on the lane inputs, so hold on the short paths from
+the lane pins is fixed at the registers that need it, and the port registers are clocked close to the mean
+arrival that the 560 ps counts from.
+
+.. table:: Delta lane cycle at the slow corner
+
+   ============================================  =======
+   Item                                          ps
+   ============================================  =======
+   core period                                   1,250
+   input delay from the traffic manager          -560
+   setup uncertainty                             -38
+   5% late derate on the remaining path          -31
+   setup time of the scan flop                   -18
+   port buffer                                   -35
+   left for 15 levels of compare and rank logic  568
+   ============================================  =======
+
+At about 31 ps a level, as measured on the routed layout, the logic needs about 470 ps, so the cycle closes with
+about 100 ps to spare when no hold delay lies on it and the capturing register is clocked at the mean.
+
 The event stage is split over cycles 6 and 7 so that no cycle crosses the block more than once. Cycle 6 carries
 the 8-way pick and one row of about 140 um to the row register, and cycle 7 a 2-way pick and the wire to the
 output register in the southeast zone.

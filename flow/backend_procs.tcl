@@ -35,6 +35,31 @@ proc report_stage {name} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $reports $name.hold.txt]
 }
 
+# Database nets of the data inputs, ahead of and behind their port buffers
+proc port_input_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+proc set_nets_dont_touch {nets value} {
+    foreach net $nets { $net setDoNotTouch $value }
+}
+
 # Taps and fillers, which a netlist leaves out
 proc physical_masters {} {
     set names {}

@@ -221,6 +221,123 @@ dict for {index tap} $taps {
 close $macro_report
 detailed_placement
 
+# Clock path slew
+# The tree builder hung up to 16 leaf buffers on one net, and their inputs reached 102 ps at the slow corner after
+# routing, against the clock path limit of 60 ps. Each tree net whose loads see more than the limit on the placement
+# estimate gets a second driver beside its first, which takes the loads on the far half of the net's longer side.
+# The estimate read 57 ps where routing later gave 88, so the limit here keeps a margin. A clock port whose root
+# buffer lies far from the pin gets a buffer at the pin.
+set clock_slew_estimate_limit 48.0
+set clock_split_rounds 4
+
+proc pin_slew_ps {iterm} {
+    return [get_property [timing_pin $iterm] slew_max]
+}
+
+proc split_clock_net {net index} {
+    set block [ord::get_db_block]
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    set clone [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$index"]
+    set clone_net [odb::dbNet_create $block "clknet_split_$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach load $far { move_iterm [lindex $load 0] $clone_net }
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    lassign [$inst getLocation] x y
+    # Halfway between the first driver and the centroid of the loads it takes
+    $clone setLocation [expr {($x + $sum_x / [llength $far]) / 2}] [expr {($y + $sum_y / [llength $far]) / 2}]
+    $clone setPlacementStatus PLACED
+    return 1
+}
+
+# A tree buffer at a given place that takes every load of a net
+proc buffer_clock_net {net name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] "clkbuf_$name"]
+    set buffered [odb::dbNet_create $block "clknet_$name"]
+    $buffered setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { move_iterm $iterm $buffered }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+set split_index 0
+for {set round 0} {$round < $clock_split_rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach clock_net [sta::find_all_clk_nets] {
+        set net [$block findNet [$clock_net getName]]
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [pin_slew_ps $iterm])}]
+        }
+        if {$worst <= $clock_slew_estimate_limit} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            lappend over [list $net $worst]
+            continue
+        }
+        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            incr split_index [split_clock_net $net $split_index]
+            continue
+        }
+        # A clock gate drives its loads through a tree buffer placed beside it
+        lassign [[$driver getInst] getLocation] x y
+        buffer_clock_net $net gate_$split_index $x $y
+        incr split_index
+        lappend over [list $net $worst]
+    }
+    puts [format "cts: slew round %d, %d tree nets split or buffered so far, %d nets over %.0f ps with a gate or a port as driver" $round $split_index \
+        [llength $over] $clock_slew_estimate_limit]
+    foreach entry [lrange $over 0 9] {
+        lassign $entry net worst
+        set driver [net_driver $net]
+        set master [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
+        puts [format "cts:   %s %.1f ps, driven by %s" [$net getName] $worst $master]
+    }
+    detailed_placement
+}
+
+foreach port_name {core_clk telemetry_clk} {
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set worst [tcl::mathfunc::max 0.0 {*}[lmap iterm $loads { pin_slew_ps $iterm }]]
+    if {$worst <= $clock_slew_estimate_limit} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 2000)}]
+    buffer_clock_net $net port_$port_name $x $y
+    puts [format "cts: %s drove its root at %.1f ps, buffered at the pin" $port_name $worst]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -332,9 +449,15 @@ if {$setup_wns > -250.0} {
     puts [format "cts: setup repair skipped, slow-corner WNS %.1f ps" $setup_wns]
 }
 # Hold repair may stop at its buffer limit; the stage then goes on, so that the misses show in its report.
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 30} message]} {
+# It keeps off the input ports' nets and keeps 50 ps of setup on every path that it delays: on the last layout it
+# put four buffers (130 ps) on delta_queue ahead of the grant's rank logic, and setup there fell by about 40 ps
+# from the tree to the routed database.
+set input_nets [port_input_nets]
+set_nets_dont_touch $input_nets 1
+if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 50 -max_buffer_percent 30} message]} {
     puts "cts: hold repair stopped: $message"
 }
+set_nets_dont_touch $input_nets 0
 # What the buffers at the drivers leave (RSZ-0064: most are scan inputs, whose drivers also start setup-critical
 # paths) gets a delay cell at the endpoint pin. Sign-off's hold came out 9 ps better than the tree's estimate.
 puts "cts: [repair_hold_at_pins 10 3] delay cells at hold endpoints"
