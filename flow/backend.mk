@@ -5,7 +5,7 @@ VIEW_CORNERS   := slow typical fast
 VIEWS          := $(BUILD)/views
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
 
-.PHONY: cts grt route final eco views signoff checks
+.PHONY: cts grt route final eco eco-repair views signoff checks
 
 # Clock tree and repair at the slow and fast corners
 cts: $(BUILD)/4_cts.odb
@@ -24,18 +24,23 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COM
 
 # Final database, DEF, netlist, parasitics, GDS and picture
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py \
+$(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py \
                       $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database: repair and legalization, then routing of the touched nets only
 eco: $(BUILD)/7_eco.gds
-$(BUILD)/7_eco.gds: $(BUILD)/6_final.gds flow/eco.tcl flow/stream_gds.py $(BACKEND_COMMON)
+eco-repair: $(BUILD)/7_eco_repaired.odb
+$(BUILD)/7_eco_repaired.odb: $(BUILD)/6_final.gds flow/eco.tcl $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb flow/eco_route.tcl flow/eco_route.sh flow/stream_gds.py \
+                    flow/layout_image.py $(BACKEND_COMMON)
+	sh flow/eco_route.sh $(BUILD) "$(OPENROAD)"
 
 # Hand-off views; each corner's Liberty comes from a session of its own
 views: $(VIEWS)/.done
-$(VIEWS)/.done: $(BUILD)/7_eco.gds flow/views.tcl $(BACKEND_COMMON)
+$(VIEWS)/.done: $(BUILD)/7_eco.gds flow/views.tcl flow/abstract_lef.tcl flow/timing_model.tcl $(BACKEND_COMMON)
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -log $(BUILD)/logs/8_views.log flow/views.tcl
 	for corner in $(VIEW_CORNERS); do \
@@ -43,6 +48,20 @@ $(VIEWS)/.done: $(BUILD)/7_eco.gds flow/views.tcl $(BACKEND_COMMON)
 	done
 	cp $(BUILD)/7_eco.gds $(VIEWS)/$(DESIGN).gds
 	touch $@
+
+# Checks of the hand-off views
+# The abstract's keep-out, pins and supply mesh are read from its text, and each corner's timing model is timed
+# against the flat layout.
+.PHONY: check-views test-views
+check-views: $(VIEWS)/.done
+	status=0; \
+	tclsh scripts/check_abstract.tcl $(VIEWS)/$(DESIGN).lef || status=1; \
+	OPENROAD="$(OPENROAD)" sh scripts/model_agreement.sh $(VIEWS) $(BUILD)/model_agreement $(VIEW_CORNERS) || status=1; \
+	exit $$status
+
+# Each of the view checks refuses its bad inputs and missing files
+test-views: $(VIEWS)/.done
+	RESULTS=$(BUILD) OPENROAD="$(OPENROAD)" tests/views/run.sh
 
 # The project's own checks on the final layout and the RTL; each runs, and the target fails if any failed
 checks: $(BUILD)/7_eco.gds
@@ -68,12 +87,14 @@ checks: $(BUILD)/7_eco.gds
 test-checks: $(BUILD)/7_eco.gds
 	tests/checks/run.sh
 
-# Every stage from a clean build, then the sign-off command whole and the project's checks. The checks run even
-# after a failed sign-off, so that one run shows every miss; the target fails if any of them failed.
+# Every stage from a clean build, then the sign-off command whole, recording its figures in runs/signoff.csv, and
+# the project's checks. The checks run even after a failed sign-off, so that one run shows every miss; the
+# target fails if any of them failed.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) eco views macro-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status

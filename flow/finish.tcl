@@ -15,6 +15,7 @@ write_verilog -remove_cells [physical_masters] $results/6_final.v
 
 # Parasitics
 # The kit has one set of extraction rules, so every corner reads the same SPEF.
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
@@ -23,8 +24,5 @@ foreach corner [sta::scenes] {
 }
 report_stage 6_final
 
-# GDS and picture
+# GDS
 write_stage_gds 6_final
-file mkdir runs
-exec klayout -zz -r flow/layout_image.py -rd layout=$results/6_final.gds \
-    -rd layers=$platform/KLayout/asap7.lyp -rd out=runs/layout.png -rd width=800 >@ stdout 2>@ stderr

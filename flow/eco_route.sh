@@ -1,0 +1,28 @@
+#!/bin/sh
+# Routing of the ECO, tried again while detailed routing stops on pins without an access point (DRT-1231)
+set -u
+results=$1
+openroad=$2
+attempts=4
+rm -f "$results/7_eco_pins.txt"
+attempt=1
+while [ $attempt -le $attempts ]; do
+    log=$results/logs/7_eco_route_$attempt.log
+    # The session's output goes to the log directly, since the tool's own log is written in blocks and a
+    # stopped session can leave its last lines out
+    if $openroad flow/eco_route.tcl > "$log" 2>&1; then
+        tail -n 40 "$log"
+        exit 0
+    fi
+    tail -n 20 "$log"
+    pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
+    if [ -z "$pins" ]; then
+        echo "eco_route: attempt $attempt failed without DRT-1231, see $log"
+        exit 1
+    fi
+    echo "$pins" >> "$results/7_eco_pins.txt"
+    echo "eco_route: attempt $attempt stopped on pins without access: $pins"
+    attempt=$((attempt + 1))
+done
+echo "eco_route: still stopped after $attempts attempts"
+exit 1

@@ -1,0 +1,71 @@
+# Routing of the ECO: only the nets without wires route, then antennas, fill, outputs, extraction and GDS
+
+source flow/platform.tcl
+source flow/backend_procs.tcl
+read_kit_libs {slow fast}
+read_db [checkpoint 7_eco_repaired]
+set ::clock_tree_built 1
+read_mode_constraints func
+set_kit_rc
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set route_arguments [list -verbose 1]
+
+# Pins that an earlier attempt found without an access point (DRT-1231): the wires of every net on their cells
+# route again too
+set pin_list $results/7_eco_pins.txt
+if {[file exists $pin_list]} {
+    set channel [open $pin_list r]
+    set destroyed 0
+    foreach pin_name [split [string trim [read $channel]] \n] {
+        set inst_name [string map {\\ {}} [join [lrange [split $pin_name /] 0 end-1] /]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "eco_route: no cell $inst_name for pin $pin_name" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+    }
+    close $channel
+    puts "eco_route: wires of $destroyed nets removed around pins without access"
+}
+
+read_guides $results/7_eco.guide
+detailed_route {*}$route_arguments -output_drc $reports/7_eco_drc.rpt
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/7_eco_antennas.txt]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_arguments -output_drc $reports/7_eco_drc.rpt
+}
+puts "eco_route: [drt::detailed_route_num_drvs] violations after detailed routing"
+
+# Fill and supplies
+fill_rows
+check_placement
+global_connect
+
+# Outputs, ahead of extraction
+write_db [checkpoint 7_eco]
+write_def $results/7_eco.def
+write_verilog -remove_cells [physical_masters] $results/7_eco.v
+
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_eco.spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $results/7_eco.spef
+}
+report_stage 7_eco
+
+# GDS and the layout picture of the final stage
+write_stage_gds 7_eco
+file mkdir runs
+exec env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd layout=$results/7_eco.gds \
+    -rd lefs=[join [memory_lefs]] -rd keepout=$keepout_size -rd keepout_layers=[join $keepout_routing_layers] \
+    -rd out=runs/layout.png -rd width=900 >@ stdout 2>@ stderr

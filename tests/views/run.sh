@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# The checks of the hand-off views must refuse each bad input and each missing file
+set -u
+results=${RESULTS:-build/occupancy_monitor}
+views=${VIEWS:-$results/views}
+cases=$results/view_cases
+missing=$cases/no_such_file
+mkdir -p "$cases"
+passed=0
+failed=0
+
+expect_failure() {
+    local name=$1 says=$2
+    shift 2
+    if "$@" > "$cases/$name.log" 2>&1; then
+        echo "FAIL $name: the check passed"
+        failed=$((failed + 1))
+    else
+        expect_line "$name" "$says"
+    fi
+}
+
+# A further line in the log of a run above
+expect_line() {
+    local name=$1 says=$2
+    if grep -q -- "$says" "$cases/$name.log"; then
+        echo "PASS $name: refused ($(grep -m1 -- "$says" "$cases/$name.log"))"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: refused without '$says'"
+        failed=$((failed + 1))
+    fi
+}
+
+# Abstract
+expect_failure abstract_faults "obstruction on M3 in the keep-out" \
+    tclsh scripts/check_abstract.tcl tests/cases/abstract_faults.lef
+expect_line abstract_faults "obstructions on M5 cover"
+expect_line abstract_faults "pin event_valid on M5, not on the east edge's M4 or M6"
+expect_line abstract_faults "pin config_in_valid at .* is off the south edge"
+expect_line abstract_faults "pin snapshot_data\[0\] on M4 lies in the keep-out"
+expect_line abstract_faults "pin spare_out belongs to no edge"
+expect_line abstract_faults "pin VDD has no shape on M8"
+expect_failure abstract_truncated "cannot parse" tclsh scripts/check_abstract.tcl tests/cases/abstract_truncated.lef
+expect_failure abstract_missing "cannot read" tclsh scripts/check_abstract.tcl "$missing.lef"
+
+# Timing model against the layout, on a copy of the typical views whose model has one arc slower, one port bare and
+# one clock pin no longer marked
+faults=$cases/model_faults
+mkdir -p "$faults"
+for file in occupancy_monitor.v occupancy_monitor.lef occupancy_monitor_TT.spef; do
+    ln -sfn "$(realpath "$views/$file")" "$faults/$file"
+done
+rm -f "$faults/occupancy_monitor_TT.lib"
+tclsh tests/cases/model_faults.tcl "$views/occupancy_monitor_TT.lib" "$faults/occupancy_monitor_TT.lib"
+expect_failure model_faults "delta_ready setup: model .* ps, layout .* ps, -[0-9.]* ps apart" \
+    sh scripts/model_agreement.sh "$faults" "$cases/model_faults_agreement" typical
+expect_line model_faults "config_in_data\[5\] setup: no arc in the model"
+expect_line model_faults "the model lacks clock telemetry_clk"
+expect_failure model_missing "cannot read" sh scripts/model_agreement.sh "$missing" "$cases/model_missing" typical
+
+echo "view check cases: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
