@@ -246,6 +246,12 @@ module occupancy_monitor_tb;
   int worst_latency;
   int latency_samples;
 
+  // Test enable windows
+  bit outputs_unjudged;
+  int held_event_queue;
+  int unsigned held_event_depth;
+  int held_event_seen;
+
   // Ring driver and monitor state
   typedef struct {
     bit valid;
@@ -613,7 +619,11 @@ module occupancy_monitor_tb;
     if (event_valid === 1'b1 && !edge_reset) begin
       events_seen++;
       last_event_cycle = core_cycle;
-      latency = model.check_event(event_queue, event_high, event_depth);
+      if (held_event_queue >= 0 && event_queue == 11'(held_event_queue) && event_high &&
+          event_depth == 20'(held_event_depth)) begin
+        held_event_seen++;
+      end
+      latency = outputs_unjudged ? -1 : model.check_event(event_queue, event_high, event_depth);
       if (measure_latency) begin
         if (latency < 0) begin
           report_error("event in the latency run without an exact expectation");
@@ -740,6 +750,9 @@ module occupancy_monitor_tb;
       expect_valid = 0;
     end
 
+    if (outputs_unjudged) begin
+      return;
+    end
     ring_words_checked++;
     if (config_out_valid !== expect_valid) begin
       report_error($sformatf("config_out_valid %b, expected %b (input word %08h valid %b two cycles earlier)",
@@ -1029,9 +1042,10 @@ module occupancy_monitor_tb;
     if (edge_reset && !previous_telemetry_edge_reset) begin
       telemetry_reset_stream();
     end
-    withdrawal_allowed = edge_reset || (core_reset_seen && telemetry_cycle <= core_reset_seen_telemetry + 3);
+    withdrawal_allowed = edge_reset || (core_reset_seen && telemetry_cycle <= core_reset_seen_telemetry + 3) ||
+                         outputs_unjudged;
 
-    if (previous_snapshot_valid && previous_snapshot_ready && !edge_reset) begin
+    if (previous_snapshot_valid && previous_snapshot_ready && !edge_reset && !outputs_unjudged) begin
       receive_word(previous_snapshot_first, previous_snapshot_last, previous_snapshot_data);
     end else if (previous_snapshot_valid && !previous_snapshot_ready && !withdrawal_allowed) begin
       if (snapshot_valid !== 1'b1 || snapshot_data !== previous_snapshot_data ||
@@ -1042,7 +1056,7 @@ module occupancy_monitor_tb;
     if (edge_reset && telemetry_cycle > 2 && snapshot_valid !== 1'b0) begin
       report_error("snapshot_valid high in telemetry reset");
     end
-    if (!edge_reset && snapshot_valid === 1'bx) begin
+    if (!edge_reset && !outputs_unjudged && snapshot_valid === 1'bx) begin
       report_error("snapshot_valid unknown");
     end
 
@@ -1955,10 +1969,96 @@ module occupancy_monitor_tb;
     final_check();
   endtask
 
+  // The clock gates' test enable is scan_enable | test_mode, so either pin alone opens every gate and a
+  // gated register takes its input each cycle. A high event of bank 0, the first since the reset and so
+  // in the first entry of its event FIFO, waits there behind the events of seven other banks while one
+  // pin is high for two cycles. It must not leave intact. On a netlist with scan, scan_enable also
+  // shifts the chains, so no output is judged from the window until both resets have acted.
+  task automatic test_enable_window(bit use_scan_enable);
+    row_t first_row;
+    row_t second_row;
+    int unsigned queues [8];
+    longint unsigned events_before;
+    int waited;
+    string pin;
+
+    // Eight queues of banks 0 to 7 at depth 40, below the marks
+    for (int b = 0; b < 8; b++) begin
+      queues[b] = b + 16 * random_below(128);
+    end
+    first_row = empty_row();
+    second_row = empty_row();
+    for (int lane = 0; lane < 4; lane++) begin
+      set_lane(first_row, lane, queues[lane + 1], 40);
+      set_lane(second_row, lane, queues[(lane == 0) ? 0 : lane + 4], 40);
+    end
+    row_queue.push_back(first_row);
+    row_queue.push_back(second_row);
+    wait_cycles(40);
+    set_marks(0, 30, 0);
+
+    // Zero dequeues cross the high mark without a histogram request, bank 0 a row after banks 1 to 4
+    first_row = empty_row();
+    second_row = empty_row();
+    for (int lane = 4; lane < 8; lane++) begin
+      set_lane(first_row, lane, queues[lane - 3], 0);
+      set_lane(second_row, lane, queues[(lane == 4) ? 0 : lane], 0);
+    end
+    held_event_queue = queues[0];
+    held_event_depth = 40;
+    held_event_seen = 0;
+    events_before = events_seen;
+    row_queue.push_back(first_row);
+    row_queue.push_back(second_row);
+    waited = 0;
+    while (events_seen == events_before && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (events_seen == events_before) begin
+      report_error("no high event from the zero dequeues");
+    end
+
+    // Window, then both resets
+    @(negedge core_clk);
+    if (held_event_seen != 0) begin
+      report_error($sformatf("high event of queue %0d left before the test enable window", queues[0]));
+    end
+    held_event_seen = 0;
+    outputs_unjudged = 1;
+    if (use_scan_enable) begin
+      pin = "scan_enable";
+      scan_enable = 1;
+    end else begin
+      pin = "test_mode";
+      test_mode = 1;
+    end
+    wait_cycles(2);
+    @(negedge core_clk);
+    scan_enable = 0;
+    test_mode = 0;
+    wait_cycles(30);
+    if (held_event_seen != 0) begin
+      report_error($sformatf("high event of queue %0d left its FIFO intact through a window of %s", queues[0],
+                             pin));
+    end
+    held_event_queue = -1;
+    #(0.3);
+    fork
+      core_reset_pulse(RESET_MINIMUM);
+      telemetry_reset_pulse(RESET_MINIMUM);
+    join
+    wait_ready(INIT_CYCLES + 40, "after a test enable window");
+    wait_cycles(4);
+    outputs_unjudged = 0;
+  endtask
+
   // Both resets together and overlapping, from random states of traffic, sweep and ring
   task automatic test_both_resets();
     int tag;
     start_block();
+    test_enable_window(1);
+    test_enable_window(0);
     ring_noise = 1;
     for (int k = 0; k < 4; k++) begin
       quiesce();
@@ -2595,6 +2695,10 @@ module occupancy_monitor_tb;
     measure_latency = 0;
     worst_latency = 0;
     latency_samples = 0;
+    outputs_unjudged = 0;
+    held_event_queue = -1;
+    held_event_depth = 0;
+    held_event_seen = 0;
     for (int i = 0; i < 8; i++) begin
       edge_reset_history[i] = 1;
       ring_input_history[i].valid = 0;
