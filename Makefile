@@ -25,7 +25,7 @@ RTL := $(wildcard $(RTL_DIR)/*.sv)
 FLOW_COMMON := flow/platform.tcl flow/memories.tcl flow/settings.tcl
 
 .PHONY: all synth scan floorplan pdn place global stitch bench early check-floorplan \
-        test-memories test-floorplan-check picture ci clean
+        test-memories test-floorplan-check picture cells-table ci clean
 
 all: place
 
@@ -114,6 +114,16 @@ test-floorplan-check: $(BUILD)/3_3_place.odb
 # Layout picture of the placed design
 picture: $(BUILD)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# Cells and area by design unit, from the synthesized netlist and the final layout
+# The target reads the build as it stands and remakes none of its stages, so that a table of an older run cannot
+# start the flow again. A missing stage file stops it.
+CELLS_TABLE ?= runs/cells_by_unit.rst
+CELLS_RUN   ?= the build in $(BUILD)
+cells-table:
+	python3 scripts/cells_by_unit.py --rtl $(RTL_DIR) --build $(BUILD) --stage 7_eco --run "$(CELLS_RUN)" \
+	  --lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef $(PLATFORM)/lef/fakeregfile_*.lef) \
+	  --liberty $(wildcard $(KIT_LIBS)/fakeregfile_*.lib) --out $(CELLS_TABLE)
 
 ci:
 	scripts/ci_steps.sh bench test-memories synth floorplan pdn global stitch place early check-floorplan test-floorplan-check
