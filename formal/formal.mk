@@ -3,7 +3,7 @@
 FORMAL_BUILD := build/formal
 FORMAL_SBY   := sby -f -j 1
 
-.PHONY: formal formal-z3 formal-deep formal-broken
+.PHONY: formal formal-z3 formal-deep formal-split formal-broken
 
 # Staging merges and bank read-modify-write
 formal:
@@ -31,6 +31,19 @@ formal-deep:
 	-cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_bmc3_limited staging_merge.sby bmc3_limited
 	-cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_prove_limited staging_merge.sby prove_limited
 
+# Unbounded staging proof by k-induction, one task per check group. The
+# result holds only if every task passes, so make stops at the first one that
+# does not. The chain task comes last, because it assumes all other groups.
+STAGING_SPLIT := prove_ring prove_links prove_records prove_pending prove_queues prove_shadows \
+                 prove_entry0 prove_entry1 prove_entry2 prove_entry3 prove_entry4 prove_entry5 prove_chain
+
+formal-split:
+	mkdir -p $(FORMAL_BUILD)
+	for task in $(STAGING_SPLIT); do \
+	  (cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_$$task staging_merge.sby $$task) \
+	    || exit 1; \
+	done
+
 # Broken copies, which must fail: near forwarding select inverted, and
 # merging allowed for an enqueue behind a dequeue. The staging runs come
 # first, because they do not depend on the bank harness.
@@ -43,4 +56,5 @@ formal-broken:
 	cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_broken staging_merge.sby broken
 	cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_broken_bmc3 staging_merge.sby broken_bmc3
 	cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_broken_prove staging_merge.sby broken_prove
+	cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_broken_split staging_merge.sby broken_split
 	cd formal/bank_rmw && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/bank_rmw_broken bank_rmw.sby broken

@@ -13,7 +13,8 @@ module staging_merge_check #(
   parameter int DEPTH = 6,
   parameter int LENGTH_BITS = 1,
   parameter int SHADOW_BITS = 7,
-  parameter bit DEQUEUE_PAIRS = 1'b1
+  parameter bit DEQUEUE_PAIRS = 1'b1,
+  parameter int CHECK_GROUP = -1
 ) (
   input  logic                       core_clk,
 
@@ -259,6 +260,11 @@ module staging_merge_check #(
     end
   end
 
+  // The issue takes the record after the head slot rather than applying the
+  // rule to the head outputs again. Both are checked to give the same record
+  // below, and one copy of the rule per slot keeps the induction step small.
+  shadow_t [DEPTH-1:0] entry_result;
+
   // Group shadows and entry shadows
   shadow_t [1:0] group_shadow;
   shadow_t [1:0] entry_shadow;
@@ -282,8 +288,11 @@ module staging_merge_check #(
     end
     for (int q = 0; q < 2; q++) begin
       if (issue & (head_local == tracked_queue[q])) begin
-        entry_next[q] = apply_update(entry_shadow[q], head_enqueues, head_length, head_dequeue_sum,
-                                     high_mark[q], low_mark[q]);
+        for (int j = 0; j < DEPTH; j++) begin
+          if (staging.head_at[j]) begin
+            entry_next[q] = entry_result[j];
+          end
+        end
       end
     end
   end
@@ -425,6 +434,47 @@ module staging_merge_check #(
     end
   end
 
+  // Predecessor of each waiting entry in its queue, none for the oldest
+  logic [DEPTH-1:0][DEPTH-1:0] entry_link;
+  logic [DEPTH-1:0] first_link;
+  logic [DEPTH-1:0] second_link;
+
+  assign first_link = staging.hit_first & keep;
+  assign second_link = staging.same_queue ? staging.write_first : (staging.hit_second & keep);
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < DEPTH; j++) begin
+      if (new_first[j]) begin
+        entry_link[j] <= first_link;
+      end else if (new_second[j]) begin
+        entry_link[j] <= second_link;
+      end else if (issue) begin
+        entry_link[j] <= entry_link[j] & ~staging.head_at;
+      end
+    end
+  end
+
+  // Slot ages and queues, last record of each queue in the ring
+  logic [DEPTH-1:0][3:0] entry_age;
+  logic [DEPTH-1:0] entry_second;
+  shadow_t [1:0]    ring_last;
+
+  always_comb begin
+    ring_last = entry_shadow;
+    for (int j = 0; j < DEPTH; j++) begin
+      entry_age[j] = '0;
+      for (int age = 0; age < DEPTH; age++) begin
+        if (age_position[age][j]) begin
+          entry_age[j] = 4'(age);
+        end
+      end
+      entry_second[j] = staging.entry_local[j] == tracked_queue[1];
+      if (staging.entry_valid[j] & staging.entry_young[j]) begin
+        ring_last[entry_second[j]] = entry_after[j];
+      end
+    end
+  end
+
   // Each waiting entry and each group in the port registers takes the record
   // before it to the record after it
   logic [DEPTH-1:0] entry_steps;
@@ -435,9 +485,9 @@ module staging_merge_check #(
       logic second;
 
       second = staging.entry_local[j] == tracked_queue[1];
-      entry_steps[j] = apply_update(entry_before[j], staging.entry_enqueues[j], staging.entry_length[j],
-                                    staging.entry_dequeue_sum[j], high_mark[second], low_mark[second])
-                     == entry_after[j];
+      entry_result[j] = apply_update(entry_before[j], staging.entry_enqueues[j], staging.entry_length[j],
+                                     staging.entry_dequeue_sum[j], high_mark[second], low_mark[second]);
+      entry_steps[j] = entry_result[j] == entry_after[j];
     end
     for (int p = 0; p < 2; p++) begin
       logic second;
@@ -507,33 +557,67 @@ module staging_merge_check #(
     end
   end
 
+  // Check groups of the split proof
+  localparam int RING_GROUP = 0;
+  localparam int LINK_GROUP = 1;
+  localparam int RECORD_GROUP = 2;
+  localparam int CHAIN_GROUP = 3;
+  localparam int PENDING_GROUP = 4;
+  localparam int QUEUE_GROUP = 5;
+  localparam int SHADOW_GROUP = 6;
+  localparam int ENTRY_GROUP = 7;
+  localparam int GROUPS = ENTRY_GROUP + DEPTH;
+
+  // Assert unless another group is chosen, and clear the group bit on failure
+  `define STAGING_CHECK(HOLDS, GROUP, EXPRESSION) \
+    begin \
+      if ((CHECK_GROUP < 0) | (CHECK_GROUP == (GROUP))) begin \
+        assert (EXPRESSION); \
+      end \
+      HOLDS[GROUP] = HOLDS[GROUP] & (EXPRESSION); \
+    end
+
+  logic [GROUPS-1:0] record_holds;
+  logic [GROUPS-1:0] ring_holds;
+  logic [GROUPS-1:0] link_holds;
+
   // Checks on the records, the credits and the head
   always_comb begin
+    record_holds = '1;
     if (started) begin
-      assert (chain_holds);
+      `STAGING_CHECK(record_holds, CHAIN_GROUP, chain_holds)
       for (int j = 0; j < DEPTH; j++) begin
         if (staging.entry_valid[j]) begin
-          assert (entry_steps[j]);
+          `STAGING_CHECK(record_holds, ENTRY_GROUP + j, entry_steps[j])
         end
       end
       for (int p = 0; p < 2; p++) begin
         if (pending_valid[p]) begin
-          assert (pending_steps[p]);
+          `STAGING_CHECK(record_holds, PENDING_GROUP, pending_steps[p])
         end
       end
       for (int q = 0; q < 2; q++) begin
-        assert (chain_end[q] == group_shadow[q]);
+        `STAGING_CHECK(record_holds, CHAIN_GROUP, chain_end[q] == group_shadow[q])
       end
-      assert (6'(credit) + 6'(pending_valid[0]) + 6'(pending_valid[1]) + 6'(entries_used)
-              + 6'(staging.merge_pending) + 6'(credit_return[0]) + 6'(credit_return[1]) == 6'(DEPTH));
-      assert (head_valid == (entries_used != '0));
+      `STAGING_CHECK(record_holds, RING_GROUP,
+                     6'(credit) + 6'(pending_valid[0]) + 6'(pending_valid[1]) + 6'(entries_used)
+                     + 6'(staging.merge_pending) + 6'(credit_return[0]) + 6'(credit_return[1]) == 6'(DEPTH))
+      `STAGING_CHECK(record_holds, RING_GROUP, head_valid == (entries_used != '0))
       if (head_valid) begin
-        assert (head_enqueues <= 3'd4);
-        assert (head_dequeue_sum <= 16'(4 * ((1 << LENGTH_BITS) - 1)));
+        `STAGING_CHECK(record_holds, RING_GROUP, head_enqueues <= 3'd4)
+        `STAGING_CHECK(record_holds, RING_GROUP, head_dequeue_sum <= 16'(4 * ((1 << LENGTH_BITS) - 1)))
         for (int lane = 0; lane < 4; lane++) begin
-          assert (head_length[14*lane +: 14] < 14'(1 << LENGTH_BITS));
+          `STAGING_CHECK(record_holds, RING_GROUP, head_length[14*lane +: 14] < 14'(1 << LENGTH_BITS))
           if (3'(lane) >= head_enqueues) begin
-            assert (head_length[14*lane +: 14] == '0);
+            `STAGING_CHECK(record_holds, RING_GROUP, head_length[14*lane +: 14] == '0)
+          end
+        end
+        for (int j = 0; j < DEPTH; j++) begin
+          if (staging.head_at[j]) begin
+            `STAGING_CHECK(record_holds, RING_GROUP, head_local == staging.entry_local[j])
+            `STAGING_CHECK(record_holds, RING_GROUP, head_length == staging.entry_length[j])
+            `STAGING_CHECK(record_holds, RING_GROUP, head_enqueues == staging.entry_enqueues[j])
+            `STAGING_CHECK(record_holds, RING_GROUP, head_dequeue_sum == staging.entry_dequeue_sum[j])
           end
         end
       end
@@ -544,56 +628,170 @@ module staging_merge_check #(
   // (which merging relies on), the records below the ceiling, a contiguous
   // ring, the youngest flags, the port registers and the entry contents
   always_comb begin
+    ring_holds = '1;
     if (started) begin
-      assert (reachable);
-      assert (below_ceiling);
-      assert (one_hot(staging.head_at));
-      assert (staging.tail_at == tail_expected);
+      `STAGING_CHECK(ring_holds, CHAIN_GROUP, reachable)
+      `STAGING_CHECK(ring_holds, CHAIN_GROUP, below_ceiling)
+      `STAGING_CHECK(ring_holds, RING_GROUP, one_hot(staging.head_at))
+      `STAGING_CHECK(ring_holds, RING_GROUP, staging.tail_at == tail_expected)
       for (int age = 1; age < DEPTH; age++) begin
-        assert (~age_valid[age] | age_valid[age - 1]);
+        `STAGING_CHECK(ring_holds, RING_GROUP, ~age_valid[age] | age_valid[age - 1])
       end
       for (int age = 0; age < DEPTH; age++) begin
         if (age_valid[age]) begin
-          assert (age_young[age] == young_expected[age]);
+          `STAGING_CHECK(ring_holds, RING_GROUP, age_young[age] == young_expected[age])
         end
       end
-      assert (staging.in_valid == pending_valid);
+      `STAGING_CHECK(ring_holds, RING_GROUP, staging.in_valid == pending_valid)
       if (~DEQUEUE_PAIRS) begin
-        assert (~(pending_valid[1] & (pending_local[0] == pending_local[1])
-                  & (pending_dequeues[0] == 3'd4) & (pending_dequeues[1] == 3'd4)));
+        `STAGING_CHECK(ring_holds, RING_GROUP, ~(pending_valid[1] & (pending_local[0] == pending_local[1])
+                                                 & (pending_dequeues[0] == 3'd4) & (pending_dequeues[1] == 3'd4)))
       end
       for (int p = 0; p < 2; p++) begin
         if (pending_valid[p]) begin
-          assert ((pending_local[p] == tracked_queue[0]) | (pending_local[p] == tracked_queue[1]));
-          assert (pending_enqueues[p] <= 3'd4);
-          assert (pending_dequeues[p] <= 3'd4);
-          assert ((pending_enqueues[p] != 3'd0) | (pending_dequeues[p] != 3'd0));
-          assert (pending_dequeue_sum[p] <= 16'(pending_dequeues[p]) * 16'((1 << LENGTH_BITS) - 1));
+          `STAGING_CHECK(ring_holds, RING_GROUP,
+                         (pending_local[p] == tracked_queue[0]) | (pending_local[p] == tracked_queue[1]))
+          `STAGING_CHECK(ring_holds, RING_GROUP, pending_enqueues[p] <= 3'd4)
+          `STAGING_CHECK(ring_holds, RING_GROUP, pending_dequeues[p] <= 3'd4)
+          `STAGING_CHECK(ring_holds, RING_GROUP, (pending_enqueues[p] != 3'd0) | (pending_dequeues[p] != 3'd0))
+          `STAGING_CHECK(ring_holds, RING_GROUP,
+                         pending_dequeue_sum[p] <= 16'(pending_dequeues[p]) * 16'((1 << LENGTH_BITS) - 1))
           for (int lane = 0; lane < 4; lane++) begin
-            assert (pending_length[p][lane] < 14'(1 << LENGTH_BITS));
+            `STAGING_CHECK(ring_holds, RING_GROUP, pending_length[p][lane] < 14'(1 << LENGTH_BITS))
             if (3'(lane) >= pending_enqueues[p]) begin
-              assert (pending_length[p][lane] == '0);
+              `STAGING_CHECK(ring_holds, RING_GROUP, pending_length[p][lane] == '0)
             end
           end
-          assert (staging.in_local[p] == pending_local[p]);
-          assert (staging.in_length[p] == pending_length[p]);
-          assert (staging.in_enqueues[p] == pending_enqueues[p]);
-          assert (staging.in_dequeue_sum[p] == pending_dequeue_sum[p]);
-          assert (staging.in_dequeues[p] == pending_dequeues[p]);
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.in_local[p] == pending_local[p])
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.in_length[p] == pending_length[p])
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.in_enqueues[p] == pending_enqueues[p])
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.in_dequeue_sum[p] == pending_dequeue_sum[p])
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.in_dequeues[p] == pending_dequeues[p])
         end
       end
       for (int j = 0; j < DEPTH; j++) begin
         if (staging.entry_valid[j]) begin
-          assert (staging.entry_enqueues[j] <= 3'd4);
-          assert (staging.entry_dequeues[j] <= 3'd4);
-          assert ((staging.entry_enqueues[j] != 3'd0) | (staging.entry_dequeues[j] != 3'd0));
-          assert (staging.entry_dequeue_sum[j] <= 16'(staging.entry_dequeues[j]) * 16'((1 << LENGTH_BITS) - 1));
-          assert ((staging.entry_local[j] == tracked_queue[0]) | (staging.entry_local[j] == tracked_queue[1]));
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.entry_enqueues[j] <= 3'd4)
+          `STAGING_CHECK(ring_holds, RING_GROUP, staging.entry_dequeues[j] <= 3'd4)
+          `STAGING_CHECK(ring_holds, RING_GROUP,
+                         (staging.entry_enqueues[j] != 3'd0) | (staging.entry_dequeues[j] != 3'd0))
+          `STAGING_CHECK(ring_holds, RING_GROUP,
+                         staging.entry_dequeue_sum[j]
+                         <= 16'(staging.entry_dequeues[j]) * 16'((1 << LENGTH_BITS) - 1))
+          `STAGING_CHECK(ring_holds, RING_GROUP,
+                         (staging.entry_local[j] == tracked_queue[0]) | (staging.entry_local[j] == tracked_queue[1]))
           for (int lane = 0; lane < 4; lane++) begin
-            assert (staging.entry_length[j][14*lane +: 14] < 14'(1 << LENGTH_BITS));
+            `STAGING_CHECK(ring_holds, RING_GROUP, staging.entry_length[j][14*lane +: 14] < 14'(1 << LENGTH_BITS))
             if (3'(lane) >= staging.entry_enqueues[j]) begin
-              assert (staging.entry_length[j][14*lane +: 14] == '0);
+              `STAGING_CHECK(ring_holds, RING_GROUP, staging.entry_length[j][14*lane +: 14] == '0)
             end
+          end
+        end
+      end
+    end
+  end
+
+  // Chain along the links, without the ring order
+  always_comb begin
+    link_holds = '1;
+    if (started) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (staging.entry_valid[j]) begin
+          logic [2:0] followers;
+
+          `STAGING_CHECK(link_holds, LINK_GROUP, (entry_link[j] & (entry_link[j] - DEPTH'(1))) == '0)
+          if (staging.head_at[j]) begin
+            `STAGING_CHECK(link_holds, LINK_GROUP, entry_link[j] == '0)
+          end
+          followers = '0;
+          for (int i = 0; i < DEPTH; i++) begin
+            if (entry_link[j][i]) begin
+              `STAGING_CHECK(link_holds, LINK_GROUP, staging.entry_valid[i])
+              `STAGING_CHECK(link_holds, LINK_GROUP, ~staging.entry_young[i])
+              `STAGING_CHECK(link_holds, LINK_GROUP, staging.entry_local[i] == staging.entry_local[j])
+              `STAGING_CHECK(link_holds, LINK_GROUP, entry_age[i] < entry_age[j])
+              `STAGING_CHECK(link_holds, RECORD_GROUP, entry_before[j] == entry_after[i])
+            end
+            if (staging.entry_valid[i] & entry_link[i][j]) begin
+              followers = followers + 3'd1;
+            end
+            if (staging.entry_valid[i] & (i != j) & (entry_link[i] == '0) & (entry_link[j] == '0)) begin
+              `STAGING_CHECK(link_holds, LINK_GROUP, staging.entry_local[i] != staging.entry_local[j])
+            end
+          end
+          `STAGING_CHECK(link_holds, LINK_GROUP, followers == (staging.entry_young[j] ? 3'd0 : 3'd1))
+          if (entry_link[j] == '0) begin
+            `STAGING_CHECK(link_holds, RECORD_GROUP, entry_before[j] == entry_shadow[entry_second[j]])
+          end
+          `STAGING_CHECK(link_holds, ENTRY_GROUP + j,
+                         consistent(entry_before[j], high_mark[entry_second[j]], low_mark[entry_second[j]]))
+          `STAGING_CHECK(link_holds, ENTRY_GROUP + j,
+                         consistent(entry_after[j], high_mark[entry_second[j]], low_mark[entry_second[j]]))
+          `STAGING_CHECK(link_holds, ENTRY_GROUP + j, entry_before[j].depth < CEILING)
+          `STAGING_CHECK(link_holds, ENTRY_GROUP + j, entry_after[j].depth < CEILING)
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (pending_valid[p]) begin
+          logic second;
+
+          second = pending_local[p] == tracked_queue[1];
+          `STAGING_CHECK(link_holds, PENDING_GROUP,
+                         consistent(pending_before[p], high_mark[second], low_mark[second]))
+          `STAGING_CHECK(link_holds, PENDING_GROUP,
+                         consistent(pending_after[p], high_mark[second], low_mark[second]))
+          `STAGING_CHECK(link_holds, PENDING_GROUP, pending_after[p].depth < CEILING)
+          if ((p == 1) & pending_valid[0] & (pending_local[0] == pending_local[1])) begin
+            `STAGING_CHECK(link_holds, QUEUE_GROUP, pending_before[p] == pending_after[0])
+          end else begin
+            `STAGING_CHECK(link_holds, QUEUE_GROUP, pending_before[p] == ring_last[second])
+            for (int j = 0; j < DEPTH; j++) begin
+              if (staging.entry_valid[j] & staging.entry_young[j]
+                  & (staging.entry_local[j] == pending_local[p])) begin
+                `STAGING_CHECK(link_holds, QUEUE_GROUP, pending_before[p] == entry_after[j])
+              end
+            end
+          end
+        end
+      end
+      for (int q = 0; q < 2; q++) begin
+        `STAGING_CHECK(link_holds, SHADOW_GROUP, consistent(entry_shadow[q], high_mark[q], low_mark[q]))
+        `STAGING_CHECK(link_holds, SHADOW_GROUP, consistent(group_shadow[q], high_mark[q], low_mark[q]))
+        `STAGING_CHECK(link_holds, SHADOW_GROUP, entry_shadow[q].depth < CEILING)
+        `STAGING_CHECK(link_holds, SHADOW_GROUP, group_shadow[q].depth < CEILING)
+        if (pending_valid[1] & (pending_local[1] == tracked_queue[q])) begin
+          `STAGING_CHECK(link_holds, QUEUE_GROUP, group_shadow[q] == pending_after[1])
+        end else if (pending_valid[0] & (pending_local[0] == tracked_queue[q])) begin
+          `STAGING_CHECK(link_holds, QUEUE_GROUP, group_shadow[q] == pending_after[0])
+        end else begin
+          `STAGING_CHECK(link_holds, QUEUE_GROUP, group_shadow[q] == ring_last[q])
+        end
+      end
+    end
+  end
+
+  // With CHECK_GROUP set, the other groups are assumed only as they held one
+  // cycle earlier, so no task assumes anything about the cycle it checks, and
+  // none assumes the chain. The chain task assumes the others in the same
+  // cycle, which is sound because they hold without it. The proof needs every
+  // group's task to pass; one alone proves nothing.
+  logic [GROUPS-1:0] group_holds;
+  logic [GROUPS-1:0] group_held = '1;
+
+  assign group_holds = record_holds & ring_holds & link_holds;
+
+  always_ff @(posedge core_clk) begin
+    group_held <= group_holds;
+  end
+
+  always_comb begin
+    if (CHECK_GROUP >= 0) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        if ((group != CHECK_GROUP) & (group != CHAIN_GROUP)) begin
+          if (CHECK_GROUP == CHAIN_GROUP) begin
+            assume (group_holds[group]);
+          end else begin
+            assume (group_held[group]);
           end
         end
       end
@@ -612,5 +810,7 @@ module staging_merge_check #(
       cover (drained[0] & (entry_shadow[0].lanes >= 8'd6) & (entry_shadow[0].flag != first_flag[0]));
     end
   end
+
+  `undef STAGING_CHECK
 
 endmodule
