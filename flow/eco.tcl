@@ -10,6 +10,7 @@ set_kit_rc
 set_kit_dont_use
 
 set block [ord::get_db_block]
+file delete $results/7_eco_pins.txt
 
 # Parasitics per corner
 # The kit has one set of extraction rules, so both corners read the finish stage's extraction.

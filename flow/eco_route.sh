@@ -1,10 +1,11 @@
 #!/bin/sh
 # Routing of the ECO, tried again while detailed routing stops on pins without an access point (DRT-1231)
+# The pins that stopped earlier attempts on the same repaired database stay listed in 7_eco_pins.txt, which the
+# repair stage empties.
 set -u
 results=$1
 openroad=$2
 attempts=4
-rm -f "$results/7_eco_pins.txt"
 attempt=1
 while [ $attempt -le $attempts ]; do
     log=$results/logs/7_eco_route_$attempt.log

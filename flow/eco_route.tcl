@@ -12,23 +12,37 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_arguments [list -verbose 1]
 
-# Pins that an earlier attempt found without an access point (DRT-1231): the wires of every net on their cells
-# route again too
+# Pins that an earlier attempt found without an access point (DRT-1231): the wires of every net on their cells,
+# and on the cells within 2 um of them, route again too
 set pin_list $results/7_eco_pins.txt
 if {[file exists $pin_list]} {
     set channel [open $pin_list r]
     set destroyed 0
     foreach pin_name [split [string trim [read $channel]] \n] {
-        set inst_name [string map {\\ {}} [join [lrange [split $pin_name /] 0 end-1] /]]
+        # The router prints the name as the database holds it, brackets escaped
+        set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
         if {$inst eq "NULL"} { error "eco_route: no cell $inst_name for pin $pin_name" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
+        # The wires of the cells beside it can block the pin as well, so their nets go too
+        set box [$inst getBBox]
+        set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+        set cells [list $inst]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+            if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+            lappend cells $other
+        }
+        foreach cell $cells {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr destroyed
+                }
             }
         }
     }
