@@ -25,7 +25,7 @@ RTL := $(wildcard $(RTL_DIR)/*.sv)
 FLOW_COMMON := flow/platform.tcl flow/memories.tcl flow/settings.tcl
 
 .PHONY: all synth scan floorplan pdn place global stitch bench early check-floorplan \
-        test-memories test-floorplan-check picture cells-table ci clean
+        test-memories test-floorplan-check picture cells-table memory-tables pin-table ci clean
 
 all: place
 
@@ -124,6 +124,16 @@ cells-table:
 	python3 scripts/cells_by_unit.py --rtl $(RTL_DIR) --build $(BUILD) --stage 7_eco --run "$(CELLS_RUN)" \
 	  --lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef $(PLATFORM)/lef/fakeregfile_*.lef) \
 	  --liberty $(wildcard $(KIT_LIBS)/fakeregfile_*.lib) --out $(CELLS_TABLE)
+
+# Macro map and bank read-path slack of the final layout, for the memory release note and the integration notes
+MEMORY_RUN ?= the build in $(BUILD)
+memory-tables:
+	python3 scripts/memory_tables.py --map $(BUILD)/views/$(DESIGN)_macros.rst --slack $(BUILD)/bank_read_slack.txt \
+	  --run "$(MEMORY_RUN)" --out doc/macro_map.rst
+
+# Pins of the abstract by edge and layer, in order along each edge, for the integration notes
+pin-table:
+	python3 scripts/pin_table.py --lef $(BUILD)/views/$(DESIGN).lef --run "$(MEMORY_RUN)" --out doc/pin_map.rst
 
 ci:
 	scripts/ci_steps.sh bench test-memories synth floorplan pdn global stitch place early check-floorplan test-floorplan-check

@@ -94,8 +94,9 @@ until it does.
      - medium
      - Each row of banks has its own profile table at mid-row with a read port for each bank (4-bit index out,
        40 bits back), so at most about 180 profile wires cross a macro pair.
-     - global-route congestion of the spine: no overflow at the first layer adjustments, M6 at most 71% of a
-       5 um tile (*Runs*, first pass to GDS)
+     - closed: the spine routes without overflow at the first layer adjustments in global routing and with 0
+       violations in detailed routing, in the first pass to GDS (M6 at most 71% of a 5 um tile) and again on the
+       layout of the fixed RTL (*First layout of the fixed RTL*)
    * - R11
      - Request, 16-way pick, grant and an eight-bank chain from bank 0 to the southeast zone in one cycle add
        up to about 1,340 ps with OCV and uncertainty, against 1,250 ps.

@@ -48,19 +48,21 @@ Each input goes to a register and each output leaves one, so no combinational pa
 Pins and keep-out
 -----------------
 
-========  ===========  =====================================================================================
-Side      Layers       Pins
-========  ===========  =====================================================================================
-west      M4, M6       delta lanes in lane order, lane 0 to the north and lane 7 to the south, ``delta_ready``
-east      M4, M6       events, snapshot stream, ``telemetry_clk``, ``telemetry_rst_n``
-south     M5, M7       configuration ring, ``config_node_id``, test ports, ``core_clk``, ``core_rst_n``
-north                  none
-========  ===========  =====================================================================================
+The west edge carries the delta lanes in lane order, lane 0 to the north, and ``delta_ready`` between lanes 3
+and 4. The east edge carries the events beside the southeast zone and the snapshot stream with
+``telemetry_clk`` and ``telemetry_rst_n`` between the histogram macros and the keep-out. The south edge carries
+the configuration ring toward the west, the clock, reset and test enables mid-edge, and the scan ports by chain.
+The north edge has no pins. Pins on each edge alternate between its two layers. The table below is generated
+from the abstract of the final layout and lists the pins in order along each edge, from north to south on the
+west and east edges and from west to east on the south edge.
 
-East pins lie beside the southeast zone and between the histogram macros and the keep-out, and not on the
-keep-out's edge. The keep-out is a square in the northeast corner with a side of a fifth of the block height
-(about 28 um in the first estimate) for the pipe's thermal and process monitor. It holds no cells of the block
-and no block wiring on M1 to M5. Block signals stay on M1 to M7, and M8 and M9 carry power only.
+.. include:: pin_map.rst
+
+The keep-out is a square of 38.34 um in the northeast corner, a fifth of the block height, for the pipe's
+thermal and process monitor. It holds no cell of the block and no block wiring on M1 to M5, and the abstract
+leaves it open on those layers, so that the monitor and its wiring can be placed there on M1 to M5. The block's
+M6 and M7 signal wiring and its power straps on M6 to M9 may cross it, and the abstract obstructs it on those
+layers. Block signals stay on M1 to M7, and M8 and M9 carry power only.
 
 Power
 -----
@@ -92,16 +94,35 @@ during shift.
 Hand-off views
 --------------
 
-=========  ===============================================================================================
-View       Content
-=========  ===============================================================================================
-GDS        the routed block with its macros
-LEF        abstract with pins, obstructions and the keep-out
-Liberty    one model for each sign-off corner (slow SS 0.63 V 100 C, fast FF), each written in its own session
-netlist    the final Verilog netlist with scan
-SPEF       parasitics of the final routing for each corner
-SDC        constraints for ``func`` and ``shift``
-macro map  which macro instance holds which queue bank and histogram bank (see *Memory release note*)
-=========  ===============================================================================================
+``make views`` writes every view from the final layout (``7_eco``) into ``build/occupancy_monitor/views``.
+The abstract and the timing models are to be committed in ``views/`` from the signed-off build, with
+sign-off comparing the committed copies with the ones just built; that has not been done yet. The pin and macro
+tables below come from the views of the ``a347ea2`` layout, whose floorplan and pins the frozen outline keeps.
 
-The Makefile builds all views from the one signed-off build.
+==========  =================================================================================================
+View        Content
+==========  =================================================================================================
+GDS         the routed block with its macros (built, not committed)
+LEF         abstract with signal pins on their edges and layers, VDD and VSS on the M8 and M9 mesh,
+            obstructions on M1 to M7 outside the keep-out and on M6 and M7 over it
+Liberty     one model for each corner (slow SS, typical TT, fast FF) in the ``func`` mode, with both clocks
+            and an arc for every timed port, each written in a session of its own and without the SDC's drivers
+            and loads
+netlist     the final Verilog netlist with scan (built, not committed)
+SPEF        parasitics of the final routing, one file for each corner from the kit's one set of extraction rules
+            (built, not committed)
+SDC         the ``func`` constraints as timed at the slow corner
+macro map   instance, macro, bank, rows or words, place and orientation of each macro (below)
+==========  =================================================================================================
+
+Two checks of our own run on the views with ``make check-views``. ``scripts/check_abstract.tcl`` reads the
+abstract and checks that the keep-out is open on M1 to M5, that each signal pin lies on its edge and layer, and
+that VDD and VSS have shapes on M8 and M9. ``scripts/model_agreement.tcl`` times one path of each port group
+through each Liberty model and through the flat layout at the same corner and requires them to agree within
+3 ps. ``make test-views`` shows both refusing bad inputs.
+
+The models give the late clock-to-output for hold too, so output hold reads better through a model than in the
+flat layout, by 6 to 38 ps (``delta_ready`` at the slow corner is the largest). The top level must not take
+output hold from the models without that allowance.
+
+.. include:: macro_map.rst
