@@ -18,6 +18,7 @@ place_final, 8 banks        placement      -8          -0.035       6.0        \
 first pass, 6_final         GDS            -15.4       -0.207       -44.7      0         0      30,636
 second pass, 6_final        GDS            -37.8       -0.304       -22.0      0         0      30,946
 clean run, 7_eco            sign-off       -50.4       -0.403       -8.7       0         0      31,136
+fixed RTL, 6_final          GDS            -19.5       -0.244       -28.5      0         0      31,310
 ==========================  =============  ==========  ===========  =========  ========  =====  ===========
 
 Records:
@@ -28,10 +29,13 @@ Records:
 - ``crossings.rst``: the crossing check on the placed netlist
 - ``placement_8_banks.rst``: the CI flow at the RTL's default of 8 banks, and the build of the revised RTL
 - ``timing_closure.rst``: the RTL changes that took the 8-bank placement to its present timing
+- ``timing_correlation.rst``: why the flow read setup 11.5 ps better than sign-off, and the fix
+- ``backend_fixed_rtl.rst``: the first layout of the fixed RTL, its clock tree and its ECO
+- ``cells_by_unit.rst``: cells and area by unit, generated
 
 - ``backend_first_pass.rst``: clock trees, routing, GDS and the whole sign-off run of the 8-bank design
 - ``backend_second_pass.rst``: power grid, macro power views, tree and repair margins, and the IR drop they gave
 - ``backend_clean_run.rst``: the first ``make signoff`` from a clean checkout, through the ECO stage and sign-off
 
-``layout.png`` is the GDS of the routed design (written by ``flow/finish.tcl`` with ``flow/layout_image.py``),
+``layout.png`` is the GDS of the routed design after the ECO stage (written by ``flow/eco_route.tcl`` with ``flow/layout_image.py``),
 ``congestion.png`` the global-route congestion map (written by ``flow/congestion_map.py``). ``placed.png`` is the placed design of the revised RTL with its placement density.

@@ -1,0 +1,87 @@
+First layout of the fixed RTL
+=============================
+
+This run took the RTL of commit ``0387330`` (the staging-merge fix) through every stage on the frozen outline,
+with the changes that the sign-off of the ``a347ea2`` layout called for: port budgets referenced as sign-off
+references them, a clock tree built to the 60 ps clock path limit, hold repair kept off the input ports, and an
+ECO stage that routes only the nets that it touched. The stages ran one after another with ``make`` on
+8 threads in the build folder of the checkout, from commit ``86c6913`` on (the flow files of the later commits
+of this run are unchanged).
+
+Stages
+------
+
+==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
+stage                       slow WNS (ps)   slow TNS     slow hold    fast hold    cells      area (um2)   minutes
+==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
+synthesis to placement      \-              \-           \-           \-           \-         \-           13
+4_cts, before repair        -139.5          -13,847      -100.6       -66.2        162,522    23,477       \-
+4_cts, after repair         7.8             0.0          1.0          0.1          179,540    24,859       44
+5_1_grt, before repair      -120.5          -26,199      -7.6         -26.9        179,540    24,859       \-
+5_1_grt, after repair       1.9             0.0          -7.6         -26.9        180,146    24,943       16
+6_final, extracted          -19.5           -244.1       -26.9        -28.5        180,146    24,943       66 + 6
+==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
+
+The starting utilization on the frozen outline is 52.5% (``2_2_floorplan``). Global routing had no overflow at
+the stock adjustments (M2 0.50 down to M7 0.20), and detailed routing ended with 0 violations and no antenna
+violation. The area is that of the standard cells, taps and fillers left out.
+
+Clock tree
+----------
+
+After the tree builder, 96 tree nets were split between two drivers, 37 clock gate outputs got a tree buffer
+beside the gate, and the ``core_clk`` port got a buffer at its pin, in four rounds on the placement estimate::
+
+    cts: slew round 0, 108 tree nets split or buffered so far, 30 nets over 48 ps with a gate or a port as driver
+    cts: slew round 1, 130 tree nets split or buffered so far, 9 nets over 48 ps with a gate or a port as driver
+    cts: slew round 2, 133 tree nets split or buffered so far, 1 nets over 48 ps with a gate or a port as driver
+    cts: core_clk drove its root at 98.8 ps, buffered at the pin
+
+The second round shows a side effect that the rounds then mend: a gated tree's root buffer that was split
+loads its clock gate with a second buffer, and the gate's net went from 56 to 83 ps until it got its own
+buffer.
+
+The port registers did not move. The tree puts them from -108.6 ps (a clock gate whose enable is a port) to
++46.2 ps of the registers' mean arrival at the placement estimate, and the tap search found no leaf within
+20 um that was nearer the mean (``4_cts_ports.txt``).
+
+Hold repair after the tree kept off the nets of the input ports and their port buffers and kept 50 ps of setup
+on what it delayed. It inserted 14,111 buffers and 1,309 delay cells at endpoints, against 6,965 and 1,097 on
+the last layout; the setup margin sends the delay further from the drivers, onto more nets.
+
+ECO
+---
+
+On the extracted ``6_final`` the worst setup paths ran from the core reset synchronizer into the profile
+tables, and the hold misses were input paths straight into port registers (``delta_queue[20]`` to
+``row_buffer.spare_queue[20]``, -28.5 ps at the fast corner). The delta lane paths into ``grant.row_rank`` carry
+no hold buffer now. The repair stage gave::
+
+    [INFO RSZ-0094] Found 125 endpoints with setup violations.
+        final |       0 |      11 |        1 |      0 |     2 |    +0.0% |   10.900 |        0.0 |  ...
+    [INFO RSZ-0046] Found 2420 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3171 hold buffers.
+    repair_hold_at_pins: round 0, 21 pins short of 10 ps, 21 delay cells
+    repair_hold_at_pins: round 1, 11 pins short of 10 ps, 11 delay cells
+    eco: 3277 cells added, resized, moved or removed; wires of 2996 of 6261 touched nets removed
+
+The routing session then stopped on pins without an access point, each time in a different place:
+
+=======  ======================================================================  ===========================
+attempt  pin (DRT-1231)                                                          stopped after
+=======  ======================================================================  ===========================
+1        ``g_bank[0].queue_bank.staging.g_port[0].stored_length[53]$_DFF_P_/SE``  about 13 minutes
+2        ``profile_table_0.g_profile[14].stored_high[10]$_DFF_P_/D``              about 25 minutes
+3        ``g_hist_bank[2].hist_bank.second_data[60]$_DFF_P_/SE``                  about 27 minutes
+=======  ======================================================================  ===========================
+
+The first retry removed the wires of the nets on the named cells only (9 nets), and the third attempt those on
+every cell within 2 um of them too (677 nets, the scan enable nets among them). A first version of the retry
+did not find the cell, since the router prints the name as the database holds it, with its brackets escaped;
+that cost one attempt. The third attempt was still routing when this record was written.
+
+
+Sign-off
+--------
+
+No sign-off has run on this layout yet.

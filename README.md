@@ -14,17 +14,19 @@ The picture is the GDS of the routed design after the ECO stage, `7_eco`, of the
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran once from a fresh clone of commit `a347ea2`: every stage
-from an empty build folder to the routed, extracted layout after the ECO stage (`7_eco`) and its GDS, the
-hand-off views, a whole `signoff run` in both modes (`func`, `shift`) and the project's own checks. The flow
-took 3 hours 53 minutes to `7_eco` on 8 threads. The sign-off run took 110 minutes and gave SIGNOFF FAIL: 26 checks
-passed, slack and record are open, and electrical failed only because its slew and capacitance rows in
-`signoff/pending` had nothing left to fail, since both limits are now met (the rows are removed). Every miss stands in `signoff/pending` with
-its figure. Figures below come from that run unless another source is named.
+The design is **not signed off**. The last whole sign-off is that of the `make signoff` from a fresh clone of
+commit `a347ea2` (`runs/backend_clean_run.rst`): SIGNOFF FAIL, with slack and record open. Its figures are in
+the table below where no other source is named. That layout carries the staging-merge fault that commit
+`0387330` fixed (see RTL freeze).
 
-After that run, the staging-merge proof and a new testbench block found an RTL fault, which commit `0387330`
-fixes (see RTL freeze). The layout and the sign-off figures are of the RTL before the fix; the flow has not yet
-run on the fixed RTL.
+The fixed RTL has since been taken through every stage on the frozen outline (`runs/backend_fixed_rtl.rst`),
+stage by stage with `make` on 8 threads, from commit `86c6913` on. It reached the routed and extracted
+`6_final` with 0 detailed-route violations: slow setup -19.5 ps on the reset synchronizer's fan-out into the
+profile tables, hold -28.5 ps at the fast corner on input paths into port registers, by the flow's own timing,
+which now reads within 5 ps of sign-off on the safe side (`runs/timing_correlation.rst`). Its ECO stage repaired
+setup to +10.9 ps and hold with 3,171 buffers and 32 delay cells on its own estimate, and its routing of the
+touched nets stopped twice on pins without an access point (DRT-1231) and was in its third attempt when this
+README was written. No sign-off has run on the fixed RTL yet, so `runs/signoff.csv` still has no row.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -36,13 +38,14 @@ run on the fixed RTL.
 | spread throughput at 8 banks | 6 deltas a cycle | 6.552 | testbench `+test=workload` |
 | single hot queue | loses none | 8.000 deltas a cycle, no loss | testbench `+test=hot_queue` |
 | logical queue banks | 8 to 16 | 8 | testbench `FIGURE banks` |
-| size | about 50,000 instances | 179,414 cells without taps and fillers (far above the estimate, see Size) | flow report `7_eco` |
+| size | about 50,000 instances | 179,414 cells without taps and fillers at `a347ea2`, 180,146 at `6_final` of the fixed RTL (far above the estimate, see Size) | flow reports `7_eco`, `6_final` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | static IR drop | at most 3% per rail | VDD 1.27% (8.9 mV), VSS 1.01% (7.1 mV) | sign-off `ir` |
 | SLVT share | at most 28% of cells | 0.7% (1,326 of 181,251 cells) | `scripts/slvt_share.tcl` on `7_eco` |
-| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation | sign-off `routing`, `runs/backend_clean_run.rst` |
-| RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
-| starting utilization | 52% over the core less the keep-out | 51.9% | floorplan report |
+| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation; the same on the fixed RTL at `5_2_route` | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
+| RTL coverage | | 99.5% of lines, 98.5% of branches, fixed RTL | `signoff run --only lock,design,bench,mutants,coverage` |
+| mutants | | 29 of 30 (all) and 18 of 20 (control) caught; the three left change no output | the same run |
+| starting utilization | 52% over the core less the keep-out | 52.5% on the frozen outline, fixed RTL | floorplan report `2_2_floorplan` |
 | outline | rectangular, 1.5:1, wider than tall | 285.93 x 190.62 um (54,505 um2), core 281.61 x 186.30 um | floorplan report `2_2_floorplan` |
 | keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it on `7_eco` | `scripts/check_floorplan.tcl`, `scripts/keepout_layers.tcl` |
 
@@ -64,41 +67,54 @@ induction.
 ## Size
 
 The first synthesis gave 209,334 cells at 16 banks and 117,283 at 8, so `BANKS` is 8, the nearer to the
-planned 50,000 (`runs/first_synthesis.rst`). The routed design has 179,414 cells without taps and fillers, more
-than three times the estimate. Most of the logic is in the per-bank staging queues and their two write ports,
-which select among 18 candidate groups of 85 bits, and in the histogram switch. The groups are that wide
-because the specification keeps every enqueue length of a merged update, so that each enqueue is binned at its
-own depth. Timing repair of the front of the pipeline then added about 25,000 cells, and hold repair after the
-clock tree about 10,000 (6,965 buffers and 1,097 delay cells at endpoints, `runs/backend_second_pass.rst`).
+planned 50,000 (`runs/first_synthesis.rst`). The routed design has about 180,000 cells without taps and
+fillers, more than three times the estimate. `runs/cells_by_unit.rst` (made by `make cells-table`, here from
+the `a347ea2` clean run) counts them by unit: the eight staging queues hold 88,777 of the 159,855 synthesized
+cells and 89,906 of the 179,414 final ones, the histogram switch 10,189 and 12,445. The staging groups are
+wide because the specification keeps every enqueue length of a merged update, so that each enqueue is binned
+at its own depth. Of the final cells, 18,690 are the scan flops that replace plain ones, 15,515 repair buffers
+and 18,165 hold buffers and delay cells, and scan removed 17,780 synthesis buffers. Neither padding nor cutting
+of the function was done to move this figure.
 
 ## Open items
 
-- Setup at the slow corner: -50.4 ps on 17 endpoints of `7_eco`, the worst from the row input `delta_queue`
-  through the grant stage's rank logic. The ECO stage's repair reached +10.4 ps by its own estimate, and its full
-  reroute then moved these paths by about 50 ps, partly because its hold buffers sit on the input port ahead of
-  the rank logic. The next ECO should reroute only the changed nets, and on a pin without an access point
-  (DRT-1231) remove the wires of that pin's nets and route again, instead of the full reroute; the hold buffers
-  of these inputs belong next to their hold endpoints (`runs/backend_clean_run.rst`).
-- Hold at the fast corner: -8.7 ps on one scan input between banks 0 and 1 (-0.6 ps typical).
-- The flow has not run on the fixed RTL of commit `0387330`; the layout figures are of the RTL before the fix.
-- `runs/signoff.csv` has no row, since `make signoff` runs sign-off without `--record`.
-- Own checks on `7_eco`, run by `make signoff`: 142 tree buffer pins exceed our 60 ps clock slew limit at the
-  slow corner (worst 102.0 ps), 39 at typical and 31 at fast. Every register, clock gate and macro clock pin
-  is under it. The tree needs shorter leaf nets or more leaf buffers. Scan shift through all 24 chains, reset
-  outputs, SLVT share, macro release, keep-out and the bank read-path slack pass.
-- Port registers of `core_clk` lie from -102.5 to +54.7 ps of the registers' mean arrival of 367 ps after the
-  tree (`4_cts_ports.txt`); sign-off's port budgets pass.
-- Size: the design is more than three times the planned 50,000 instances.
+- No sign-off on the fixed RTL yet. The ECO stage of its layout stopped twice in detailed routing on a pin
+  without an access point (DRT-1231: a scan enable pin in bank 0's staging, then a data pin in profile table 0,
+  then a scan enable pin in histogram bank 2), each time after 13 to 25 minutes. `flow/eco_route.sh` lists each
+  such pin and routes again with the wires of every net on that cell and on the cells within 2 um of it
+  removed; its third attempt was running when this was written. A full sign-off takes about 110 minutes after
+  that.
+- Setup and hold as signed off stand at the `a347ea2` figures (-50.4 ps, -8.7 ps). On the fixed RTL the delta
+  lane paths are no longer the worst: at `6_final` they carry no hold buffer, and the worst setup paths run from
+  the core reset synchronizer into the profile tables (-19.5 ps before the ECO).
+- `runs/signoff.csv` has no row. `make signoff` now runs sign-off with `--record`, and the row comes with the
+  first sign-off of the fixed RTL.
+- Clock slew: on `a347ea2`, 142 tree pins were over 60 ps at the slow corner (worst 102.0 ps). The tree stage
+  now splits every tree net over 48 ps on the placement estimate (133 nets on the fixed RTL) and both SDCs set
+  the 60 ps clock path limit; `scripts/clock_slew.tcl` has not yet run on the new layout.
+- Port registers of `core_clk` lie from -108.6 to +46.2 ps of the registers' mean arrival after the tree, at
+  the placement estimate (`4_cts_ports.txt`); the tap search moves none of them. On the routed `a347ea2`
+  layout `scripts/port_clocks.tcl` measured -1.1 to +27.3 ps at the slow corner, counting the registers only.
+- Hold repair after the tree now inserts 14,111 buffers and 1,309 delay cells, twice the last layout's, since it
+  keeps 50 ps of setup on every path that it delays.
+- Size: the design is more than three times the planned 50,000 instances (see Size).
 - Scan stitching leaves the old constant net named `scan_out[0]` in `3_2_stitch`; placement removes it, and the
   final netlist traces clean.
-- The staging-merge proof has no unbounded result on the fixed RTL: `abc bmc3` passes steps 0 to 5 and `abc
-  pdr` is undecided after an hour. The bank proof's bounded run timed out in step 14 of 16 while the machine was
-  shared with a detailed route; its induction passes (`formal/README.rst`).
-- Four mutants survive the bench and still need better tests: an inverted bit 7 of the sweep timer's prescaler
-  (`sweep_engine.sv`), `scan_enable` stuck at 0 in a clock gate's test enable (`occupancy_monitor.sv`), an extra
-  macro read select in bank 6 (`queue_memory.sv`) and the reset value of `first_valid` in histogram bank 3
-  (`histogram_bank.sv`). The scan one needs a scan shift test on the RTL, for
-  which the bench's twelve runs have no room.
+- The unbounded staging-merge proof is a split k-induction: each of its 13 tasks assumes the other groups as
+  they held one cycle earlier, so only all 13 together make the proof (`formal/README.rst`). The proof's
+  limits stay: records below 112, 1-bit lengths, two tracked queues. The bank proof's bounded check reached its
+  full depth of 16 in 575 s only with a raised time-out; its task keeps 600 s.
+- Three mutants survive the bench, and none of them changes an output for any input: bit 7 of the sweep timer's
+  prescaler inverted (the count steps by 0x81 and wraps at the same cycles), an extra read select of bank 6's
+  first macro (its output is never selected before a proper read reloads it), and the reset value of
+  `first_valid` in histogram bank 3 (the initialization pass writes the same row a cycle later). They stay
+  listed. The new test enable windows in the `both_resets` run have not yet run on the netlists (sign-off
+  `gatesim`).
+- The hand-off views, the memory release note's tables (`doc/macro_map.rst`) and the pin table
+  (`doc/pin_map.rst`) are built by `make views`, `make memory-tables` and `make pin-table` from the final
+  layout; they are not yet built from the fixed RTL, and the committed views with their `[[rebuilt]]` entries
+  wait for it. The models give the late clock-to-output for hold too, which reads output hold 6 to 38 ps better
+  than the flat layout (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -110,6 +126,9 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
-| `make signoff` | the whole flow from an empty build folder to GDS, the ECO stage and views, a whole sign-off run and the project's own checks (about 6 hours on 8 threads) |
+| `make signoff` | the whole flow from an empty build folder to GDS, the ECO stage and views, a whole sign-off run that records `runs/signoff.csv`, and the project's own checks (about 6 hours on 8 threads) |
+| `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
+| `make cells-table memory-tables pin-table` | the generated tables in `runs/` and `doc/` from the build |
+| `make -f formal/formal.mk formal-split` | the unbounded staging-merge proof, 13 tasks |
 
 `build/` is best a link to a folder outside the checkout.
