@@ -20,6 +20,7 @@ synthesis to placement      \-              \-           \-           \-        
 5_1_grt, before repair      -120.5          -26,199      -7.6         -26.9        179,540    24,859       \-
 5_1_grt, after repair       1.9             0.0          -7.6         -26.9        180,146    24,943       16
 6_final, extracted          -19.5           -244.1       -26.9        -28.5        180,146    24,943       66 + 6
+7_eco, extracted            2.6             0.0          -12.8        -20.7        183,411    25,183       see ECO
 ==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
 
 The starting utilization on the frozen outline is 52.5% (``2_2_floorplan``). Global routing had no overflow at
@@ -78,9 +79,28 @@ attempt  pin (DRT-1231)                                                         
 The first retry removed the wires of the nets on the named cells only (9 nets), and the third attempt those on
 every cell within 2 um of them too (677 nets, the scan enable nets among them). A first version of the retry
 did not find the cell, since the router prints the name as the database holds it, with its brackets escaped;
-that cost one attempt. The third attempt was still routing when this record was written.
+that cost one more attempt. The third attempt routed clean, with no antenna violation::
 
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 7666 violations.
+        Completing 100% with 600 violations.
+        Completing 100% with 401 violations.
+        Completing 100% with 16 violations.
+        Completing 100% with 1 violations.
+        Completing 100% with 1 violations.
+        Completing 100% with 0 violations.
+    eco_route: 0 violations after detailed routing
 
+From the start of the first routing attempt at 08:12 to the GDS at 10:09 the stage took almost two hours, more
+than the 80 minutes of the full reroute of the last layout. Each attempt spends its first 5 minutes on pin
+access and then works over the whole design, so this way of routing an ECO pays off only if it goes through at
+the first or second attempt. Its gain is in the timing: setup kept what the repair estimated (+10.9 ps
+estimated, +2.6 ps extracted), where the full reroute of the last layout lost about 50 ps.
+
+Hold did not keep. One scan input, ``profile_table_0.g_profile[12].stored_low[18]`` from
+``g_bank[3].queue_bank.parity_inject_taken``, misses by 20.7 ps at the fast corner, behind a clock gate whose
+branch arrives 38 ps after the launching register, and two delta lane inputs into ``grant.group_local`` miss
+by 0.25 and 0.06 ps. The repair's estimate had them met, before routing changed their wires.
 Sign-off
 --------
 

@@ -73,3 +73,12 @@ reason = "Gray pointers of the snapshot FIFO, each through a two-flop synchroniz
 scheme = "qualified"
 from = ["snapshot_buffer.entries*"]
 reason = "snapshot FIFO words, read only once the synchronized write pointer shows them written"
+
+# Hand-off views, committed from the final layout by copying build/occupancy_monitor/views after make views
+[[rebuilt]]
+committed = "views/occupancy_monitor.lef"
+built = "build/occupancy_monitor/views/occupancy_monitor.lef"
+
+[[rebuilt]]
+committed = "views/occupancy_monitor_*.lib"
+built = "build/occupancy_monitor/views/occupancy_monitor_*.lib"
