@@ -9,8 +9,10 @@ carries 16 of them. The specification and interface are in `doc/`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the GDS of the routed design after the ECO stage, `7_eco`, of the run at commit `a347ea2`
-(`runs/backend_clean_run.rst`), drawn by `flow/layout_image.py`.
+The picture is the GDS of the routed design of the fixed RTL after the ECO stage, `7_eco`
+(`runs/backend_fixed_rtl.rst`), drawn by `flow/layout_image.py`: queue macros in pairs along the north and
+south edges, histogram macros against the east edge, the keep-out in the northeast corner, and the pins by
+edge.
 
 ## Status
 
