@@ -25,6 +25,23 @@ that is in core reset, because that node drops all words.
 
 During scan shift both resets must be held high, because the reset synchronizers are not on a chain.
 
+The clocks reach the registers through the block's own trees. The table gives the mean insertion delay at the
+registers, from the clock pin, and how far the registers on port paths lie from that mean, each arrival taken
+midway between early and late. It was measured by ``scripts/port_clocks.tcl`` on the extracted ``7_eco``
+layout of the fixed RTL, one corner a session. The port budgets count from the mean, so a top level that
+balances its clock to the block's pin needs to allow for the insertion delay.
+
+=================  =======  ==============  ==============================  ===============================
+Clock              Corner   Mean insertion  Input port registers from mean  Output port registers from mean
+=================  =======  ==============  ==============================  ===============================
+``core_clk``       slow     413.7 ps        -23.3 to +10.2 ps (641)         -16.6 to +9.9 ps (67)
+``core_clk``       typical  314.9 ps        -18.2 to +11.2 ps (641)         -16.2 to +9.7 ps (67)
+``core_clk``       fast     258.8 ps        -15.1 to +12.5 ps (641)         -14.9 to +10.6 ps (67)
+``telemetry_clk``  slow     76.8 ps         -1.2 to +1.0 ps (9)             -1.9 to +2.3 ps (67)
+``telemetry_clk``  typical  56.9 ps         -1.1 to +1.0 ps (9)             -1.9 to +2.0 ps (67)
+``telemetry_clk``  fast     45.9 ps         -1.2 to +1.1 ps (9)             -2.2 to +2.0 ps (67)
+=================  =======  ==============  ==============================  ===============================
+
 Port budgets
 ------------
 
