@@ -11,20 +11,20 @@ of this run are unchanged).
 Stages
 ------
 
-==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
-stage                       slow WNS (ps)   slow TNS     slow hold    fast hold    cells      area (um2)   minutes
-==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
-synthesis to placement      \-              \-           \-           \-           \-         \-           13
-4_cts, before repair        -139.5          -13,847      -100.6       -66.2        162,522    23,477       \-
-4_cts, after repair         7.8             0.0          1.0          0.1          179,540    24,859       44
-5_1_grt, before repair      -120.5          -26,199      -7.6         -26.9        179,540    24,859       \-
-5_1_grt, after repair       1.9             0.0          -7.6         -26.9        180,146    24,943       16
-6_final, extracted          -19.5           -244.1       -26.9        -28.5        180,146    24,943       66 + 6
-7_eco, extracted            2.6             0.0          -12.8        -20.7        183,411    25,183       see ECO
-==========================  ==============  ===========  ===========  ===========  =========  ===========  ========
+======================  =============  ========  =========  =========  =======  ==========  =======
+stage                   slow WNS (ps)  slow TNS  slow hold  fast hold  cells    area (um2)  minutes
+======================  =============  ========  =========  =========  =======  ==========  =======
+synthesis to placement  \-             \-        \-         \-         \-       \-          13
+4_cts, before repair    -139.5         -13,847   -100.6     -66.2      162,522  23,477      \-
+4_cts, after repair     7.8            0.0       1.0        0.1        179,540  24,859      44
+5_1_grt, before repair  -120.5         -26,199   -7.6       -26.9      179,540  24,859      \-
+5_1_grt, after repair   1.9            0.0       -7.6       -26.9      180,146  24,943      16
+6_final, extracted      -19.5          -244.1    -26.9      -28.5      180,146  24,943      66 + 6
+7_eco, extracted        2.6            0.0       -12.8      -20.7      183,411  25,183      see ECO
+======================  =============  ========  =========  =========  =======  ==========  =======
 
 The starting utilization on the frozen outline is 52.5% (``2_2_floorplan``). Global routing had no overflow at
-the stock adjustments (M2 0.50 down to M7 0.20), and detailed routing ended with 0 violations and no antenna
+the first layer adjustments that the stage tries (M2 0.50 down to M7 0.20), and detailed routing ended with 0 violations and no antenna
 violation. The area is that of the standard cells, taps and fillers left out.
 
 Clock tree
@@ -68,13 +68,13 @@ no hold buffer now. The repair stage gave::
 
 The routing session then stopped on pins without an access point, each time in a different place:
 
-=======  ======================================================================  ===========================
-attempt  pin (DRT-1231)                                                          stopped after
-=======  ======================================================================  ===========================
+=======  =======================================================================  ================
+attempt  pin (DRT-1231)                                                           stopped after
+=======  =======================================================================  ================
 1        ``g_bank[0].queue_bank.staging.g_port[0].stored_length[53]$_DFF_P_/SE``  about 13 minutes
 2        ``profile_table_0.g_profile[14].stored_high[10]$_DFF_P_/D``              about 25 minutes
 3        ``g_hist_bank[2].hist_bank.second_data[60]$_DFF_P_/SE``                  about 27 minutes
-=======  ======================================================================  ===========================
+=======  =======================================================================  ================
 
 The first retry removed the wires of the nets on the named cells only (9 nets), and the third attempt those on
 every cell within 2 um of them too (677 nets, the scan enable nets among them). A first version of the retry

@@ -11,16 +11,16 @@ Cause
 
 We timed the same database and parasitics again in separate sessions, changing one input at a time.
 
-=====================================================================  =============  ==========
-session on the ``a347ea2`` 7_eco                                        slow WNS (ps)  TNS (ps)
-=====================================================================  =============  ==========
-flow report, slow and fast corners in one session                      -38.9          -246.9
-the same, extracted again with the kit's via resistances               -38.9          -246.9
-slow corner alone, kit Liberty                                         -55.5          -485.0
-slow corner alone, sequential Liberty without the clock gates' when    -55.5          -485.0
-slow and fast corners, reference register of the slow corner           -55.5          -485.0
-sign-off, slow session                                                 -50.4          -403.2
-=====================================================================  =============  ==========
+===================================================================  =============  ========
+session on the ``a347ea2`` 7_eco                                     slow WNS (ps)  TNS (ps)
+===================================================================  =============  ========
+flow report, slow and fast corners in one session                    -38.9          -246.9
+the same, extracted again with the kit's via resistances             -38.9          -246.9
+slow corner alone, kit Liberty                                       -55.5          -485.0
+slow corner alone, sequential Liberty without the clock gates' when  -55.5          -485.0
+slow and fast corners, reference register of the slow corner         -55.5          -485.0
+sign-off, slow session                                               -50.4          -403.2
+===================================================================  =============  ========
 
 Neither the via resistance nor the clock gates' conditional arcs moved the figure. What moved it was the
 number of corners in the session. The port budgets count from a reference register that ``at_mean_arrival``
@@ -44,15 +44,37 @@ slow session, and reads 5 ps on the safe side. The extraction in the finish and 
 via resistances on the cut layers now, as sign-off's extraction does, although on this layout it made no
 difference.
 
-==========================  ==================  ==================
-figure                      before (flow)       after (flow)
-==========================  ==================  ==================
-slow setup WNS              -38.9 ps            -55.5 ps
-sign-off slow setup WNS     -50.4 ps            -50.4 ps
-flow minus sign-off         +11.5 ps            -5.1 ps
-fast hold WNS               -8.7 ps             -8.7 ps
-sign-off fast hold WNS      -8.665 ps           -8.665 ps
-==========================  ==================  ==================
+=======================  =============  ============
+figure                   before (flow)  after (flow)
+=======================  =============  ============
+slow setup WNS           -38.9 ps       -55.5 ps
+sign-off slow setup WNS  -50.4 ps       -50.4 ps
+flow minus sign-off      +11.5 ps       -5.1 ps
+fast hold WNS            -8.7 ps        -8.7 ps
+sign-off fast hold WNS   -8.665 ps      -8.665 ps
+=======================  =============  ============
 
 All figures come from the ``a347ea2`` layout. The sessions were run by hand from the committed scripts with the
 build folder of that run; they are not part of ``make``.
+
+On the fixed RTL
+----------------
+
+The first sign-off of the fixed RTL's ``7_eco`` shows the fix is not enough for the input paths. The flow's
+report gave +2.6 ps of slow setup, sign-off -7.0 ps on ``delta_queue[4]`` into ``grant.row_rank[5]``. Hold
+agreed to the picosecond (-20.7 ps at the fast corner in both).
+
+====================  =====================================  ===============================
+session               reference register of the budgets      late arrival at the slow corner
+====================  =====================================  ===============================
+flow, two corners     ``core_reset_sync.first_stage``        435.5 ps
+sign-off, slow alone  ``grant.g_slot[3].stored_length[39]``  445.1 ps
+====================  =====================================  ===============================
+
+Both are registers nearest the slow corner's mean, where each arrival is the midpoint of early and late. The
+registers near the mean differ in their spread between early and late, so the one picked decides the input
+budget to within about 10 ps, and the two sessions, with extractions of their own, picked different ones. The
+flow's timing of input paths is therefore only good to about 10 ps against sign-off, and the ECO's 10 ps of
+setup margin is not enough there. What remains to be done is either to keep 20 ps of setup on input paths in
+the ECO, or to let the flow take, among the registers within a picosecond of the mean, the one with the latest
+arrival for input setup.

@@ -16,40 +16,36 @@ edge.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off is that of the `make signoff` from a fresh clone of
-commit `a347ea2` (`runs/backend_clean_run.rst`): SIGNOFF FAIL, with slack and record open. Its figures are in
-the table below where no other source is named. That layout carries the staging-merge fault that commit
-`0387330` fixed (see RTL freeze).
-
-The fixed RTL has since been taken through every stage on the frozen outline (`runs/backend_fixed_rtl.rst`),
-stage by stage with `make` on 8 threads, from commit `86c6913` on. It reached the routed and extracted
-`6_final` with 0 detailed-route violations: slow setup -19.5 ps on the reset synchronizer's fan-out into the
-profile tables, hold -28.5 ps at the fast corner on input paths into port registers, by the flow's own timing,
-which now reads within 5 ps of sign-off on the safe side (`runs/timing_correlation.rst`). Its ECO stage repaired
-setup to +10.9 ps and hold with 3,171 buffers and 32 delay cells on its own estimate, and its routing of the
-touched nets stopped twice on pins without an access point (DRT-1231) and was in its third attempt when this
-README was written. No sign-off has run on the fixed RTL yet, so `runs/signoff.csv` still has no row.
+The design is **not signed off**. The fixed RTL (commit `0387330`) has been taken through every stage on the
+frozen outline, with `make` stage by stage on 8 threads from commit `86c6913` on, to the routed and extracted
+`7_eco` (`runs/backend_fixed_rtl.rst`), and a whole `signoff run --record` in both modes ran on it at commit
+`a5f337d`. Its result, as far as it had
+come when this was written: every check passed except slack, with setup -7.0 ps on 2 of 39,278 endpoints
+(delta lane inputs into `grant.row_rank`) and hold -20.7 ps on one scan input, and electrical, with one data
+pin 6.7 ps over the 320 ps slew limit. The figures below come from that run and that layout unless another
+source is named. The run before, on the RTL before the fix (`a347ea2`), is in `runs/backend_clean_run.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS -50.4 ps, 17 of 39,278 endpoints, TNS -0.403 ns (not met) | sign-off `slack`, `7_eco` |
+| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS -7.0 ps on 2 of 39,278 endpoints, TNS -0.010 ns (not met) | sign-off `slack`, `7_eco` |
 | fast and typical corners, setup | | met | sign-off `slack` |
-| hold | 10 ps uncertainty | met at slow; -8.7 ps fast and -0.6 ps typical on one scan input (not met) | sign-off `slack` |
-| slew and capacitance | Liberty limits | met | sign-off `electrical` |
-| delta in to crossing event out | at most 8 cycles | 8 cycles | testbench `+test=latency`, on RTL and both netlists (sign-off `gatesim`) |
+| hold | 10 ps uncertainty | -20.7 ps fast, -19.1 ps typical, -12.8 ps slow on one scan input (not met) | sign-off `slack` |
+| slew and capacitance | Liberty limits | one data pin at 326.7 ps against 320 ps (not met); capacitance met | sign-off `electrical` |
+| clock path slew | 60 ps, the kit's limit, in both SDCs | met by sign-off's reading; 50 pins over by our own script at the slow corner, worst 77.3 ps | sign-off `electrical`, `scripts/clock_slew.tcl` |
+| delta in to crossing event out | at most 8 cycles | 8 cycles | testbench `+test=latency`, on RTL and both netlists (sign-off `gatesim`, 24 of 24 runs) |
 | spread throughput at 8 banks | 6 deltas a cycle | 6.552 | testbench `+test=workload` |
 | single hot queue | loses none | 8.000 deltas a cycle, no loss | testbench `+test=hot_queue` |
 | logical queue banks | 8 to 16 | 8 | testbench `FIGURE banks` |
-| size | about 50,000 instances | 179,414 cells without taps and fillers at `a347ea2`, 180,146 at `6_final` of the fixed RTL (far above the estimate, see Size) | flow reports `7_eco`, `6_final` |
+| size | about 50,000 instances | 183,411 cells without taps and fillers (far above the estimate, see Size) | flow report `7_eco` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | VDD 1.27% (8.9 mV), VSS 1.01% (7.1 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 0.7% (1,326 of 181,251 cells) | `scripts/slvt_share.tcl` on `7_eco` |
-| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation; the same on the fixed RTL at `5_2_route` | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
-| RTL coverage | | 99.5% of lines, 98.5% of branches, fixed RTL | `signoff run --only lock,design,bench,mutants,coverage` |
-| mutants | | 29 of 30 (all) and 18 of 20 (control) caught; the three left change no output | the same run |
-| starting utilization | 52% over the core less the keep-out | 52.5% on the frozen outline, fixed RTL | floorplan report `2_2_floorplan` |
-| outline | rectangular, 1.5:1, wider than tall | 285.93 x 190.62 um (54,505 um2), core 281.61 x 186.30 um | floorplan report `2_2_floorplan` |
-| keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it on `7_eco` | `scripts/check_floorplan.tcl`, `scripts/keepout_layers.tcl` |
+| SLVT share | at most 28% of cells | 0.7% (1,362 of 185,248 cells) | `scripts/slvt_share.tcl` on `7_eco` |
+| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation | `runs/backend_fixed_rtl.rst` |
+| RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
+| mutants | | 29 of 30 (all) and 18 of 20 (control) caught; the three left change no output | sign-off `mutants` |
+| starting utilization | 52% over the core less the keep-out | 52.5% | floorplan report `2_2_floorplan` |
+| outline | locked: at most 54,510 um2, 1.49 to 1.51 | 285.93 x 190.62 um (54,504 um2, 1.500:1), frozen at RTL freeze | `scripts/check_floorplan.tcl` |
+| keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it; open on M1 to M5 in the abstract | `scripts/keepout_layers.tcl`, `scripts/check_abstract.tcl` |
+| hand-off models | | agree with the flat layout within 3 ps on 380 ports at each corner | `scripts/model_agreement.tcl` |
 
 ## RTL freeze
 
@@ -80,43 +76,43 @@ of the function was done to move this figure.
 
 ## Open items
 
-- No sign-off on the fixed RTL yet. The ECO stage of its layout stopped twice in detailed routing on a pin
-  without an access point (DRT-1231: a scan enable pin in bank 0's staging, then a data pin in profile table 0,
-  then a scan enable pin in histogram bank 2), each time after 13 to 25 minutes. `flow/eco_route.sh` lists each
-  such pin and routes again with the wires of every net on that cell and on the cells within 2 um of it
-  removed; its third attempt was running when this was written. A full sign-off takes about 110 minutes after
-  that.
-- Setup and hold as signed off stand at the `a347ea2` figures (-50.4 ps, -8.7 ps). On the fixed RTL the delta
-  lane paths are no longer the worst: at `6_final` they carry no hold buffer, and the worst setup paths run from
-  the core reset synchronizer into the profile tables (-19.5 ps before the ECO).
-- `runs/signoff.csv` has no row. `make signoff` now runs sign-off with `--record`, and the row comes with the
-  first sign-off of the fixed RTL.
-- Clock slew: on `a347ea2`, 142 tree pins were over 60 ps at the slow corner (worst 102.0 ps). The tree stage
-  now splits every tree net over 48 ps on the placement estimate (133 nets on the fixed RTL) and both SDCs set
-  the 60 ps clock path limit; `scripts/clock_slew.tcl` has not yet run on the new layout.
-- Port registers of `core_clk` lie from -108.6 to +46.2 ps of the registers' mean arrival after the tree, at
-  the placement estimate (`4_cts_ports.txt`); the tap search moves none of them. On the routed `a347ea2`
-  layout `scripts/port_clocks.tcl` measured -1.1 to +27.3 ps at the slow corner, counting the registers only.
-- Hold repair after the tree now inserts 14,111 buffers and 1,309 delay cells, twice the last layout's, since it
+- Setup at the slow corner: -7.0 ps on 2 endpoints, `delta_queue[4]` into `grant.row_rank[5]`. The flow read
+  +2.6 ps there: the reference register of the port budgets, picked nearest the mean arrival, was a different
+  one in the flow's session than in sign-off's, 9.6 ps apart in late arrival (`runs/timing_correlation.rst`).
+  The input paths need 20 ps of setup in the ECO, or a reference taken on the late side.
+- Hold: -20.7 ps at the fast corner on one scan input, `profile_table_0.g_profile[12].stored_low[18]/SI`, whose
+  clock gate branch arrives 38 ps after the launching register. The ECO's repair had it met before its routing.
+  A last scripted ECO on the routed database (a delay cell at this pin, a buffer on the slow data pin, and more
+  setup on the two input paths) is the next step.
+- Electrical: one data pin at 326.7 ps against the 320 ps slew limit at the slow corner, in bank 7's staging.
+- Clock slew by our own script: 50 pins over 60 ps at the slow corner, worst 77.3 ps at the root buffer's input,
+  which the port buffer at the pin drives over a long wire, and register pins of histogram banks 0 and 6 up to
+  73.2 ps; sign-off's electrical check passes the clock paths. The a347ea2 layout had 142 pins over, worst
+  102.0 ps.
+- The ECO route stopped twice on pins without an access point (DRT-1231) and went through at the third attempt,
+  with the nets of the cells within 2 um of each such pin rerouted; the stage took almost two hours, more than
+  a full reroute (`runs/backend_fixed_rtl.rst`).
+- The layout was not built by one `make signoff` from a clean checkout but stage by stage in one checkout, with
+  the ECO's routing retried by hand after two script faults that the retry commits fix.
+- Port registers of `core_clk` lie from -23.3 to +10.2 ps of the registers' mean arrival at the slow corner on
+  `7_eco` (`scripts/port_clocks.tcl`, `doc/integration.rst`); the tree stage's tap search moved none of them.
+- Hold repair after the tree inserts 14,111 buffers and 1,309 delay cells, twice the last layout's, since it
   keeps 50 ps of setup on every path that it delays.
 - Size: the design is more than three times the planned 50,000 instances (see Size).
 - Scan stitching leaves the old constant net named `scan_out[0]` in `3_2_stitch`; placement removes it, and the
   final netlist traces clean.
 - The unbounded staging-merge proof is a split k-induction: each of its 13 tasks assumes the other groups as
-  they held one cycle earlier, so only all 13 together make the proof (`formal/README.rst`). The proof's
-  limits stay: records below 112, 1-bit lengths, two tracked queues. The bank proof's bounded check reached its
-  full depth of 16 in 575 s only with a raised time-out; its task keeps 600 s.
+  they held one cycle earlier, so only all 13 together make the proof (`formal/README.rst`). The proof's limits
+  stay: records below 112, 1-bit lengths, two tracked queues. The bank proof's bounded check reached its full
+  depth of 16 in 575 s only with a raised time-out; its task keeps 600 s.
 - Three mutants survive the bench, and none of them changes an output for any input: bit 7 of the sweep timer's
   prescaler inverted (the count steps by 0x81 and wraps at the same cycles), an extra read select of bank 6's
   first macro (its output is never selected before a proper read reloads it), and the reset value of
-  `first_valid` in histogram bank 3 (the initialization pass writes the same row a cycle later). They stay
-  listed. The new test enable windows in the `both_resets` run have not yet run on the netlists (sign-off
-  `gatesim`).
-- The hand-off views, the memory release note's tables (`doc/macro_map.rst`) and the pin table
-  (`doc/pin_map.rst`) are built by `make views`, `make memory-tables` and `make pin-table` from the final
-  layout; they are not yet built from the fixed RTL, and the committed views with their `[[rebuilt]]` entries
-  wait for it. The models give the late clock-to-output for hold too, which reads output hold 6 to 38 ps better
-  than the flat layout (`doc/integration.rst`).
+  `first_valid` in histogram bank 3 (the initialization pass writes the same row a cycle later). They stay listed.
+- The hand-off views in `views/` come from this layout, which is not signed off; sign-off compares them with the
+  built ones from the next run on (`[[rebuilt]]`). The models give the late clock-to-output for hold too, which
+  reads output hold 6 to 38 ps better than the flat layout (`doc/integration.rst`).
+- Release 1.0 has not been made: it needs a `make signoff` from a clean checkout with `--release`.
 
 ## Building and testing
 
