@@ -104,4 +104,27 @@ by 0.25 and 0.06 ps. The repair's estimate had them met, before routing changed 
 Sign-off
 --------
 
-No sign-off has run on this layout yet.
+``signoff run signoff/occupancy_monitor.toml --record -j 13`` ran on this layout at commit ``a5f337d`` in
+103 minutes::
+
+    SIGNOFF FAIL occupancy_monitor (not signed off): 25 passed; failed: clocks, electrical, record; open: slack;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================  ===========================================================================
+check                          result
+=============================  ===========================================================================
+slack, setup SS                -7.0 ps on 2 of 39,278 endpoints, ``delta_queue[4]`` to ``grant.row_rank[5]``
+slack, hold FF / TT / SS       -20.7 / -19.1 / -12.8 ps on one scan input, in both modes
+electrical                     one data pin at 326.7 ps against 320 ps at the slow corner
+clocks                         32 register clock pins over 60 ps at the typical corner, worst 70.5 ps
+record                         the pending row had nothing to fail; 21 figures written to runs/signoff.csv
+ir                             1.42% (9.9 mV) on the worst rail
+power                          52.0 mW, macros 28.8 mW
+drc, lvs, gatesim, equiv       pass (gatesim 24 of 24 runs, with the new test enable windows)
+=============================  ===========================================================================
+
+The flow's own report of this layout read setup +2.6 ps; the difference is the reference register of the port
+budgets (``timing_correlation.rst``). Hold agreed to the picosecond. The project's checks on this layout:
+macro release, SLVT share (0.7%), keep-out, bank read slack (worst 13.9 ps), scan shift through 24 chains and
+reset outputs pass; ``scripts/clock_slew.tcl`` fails with 50 pins over 60 ps at the slow corner, worst 77.3 ps
+at the root buffer's input; ``make check-views`` passes.

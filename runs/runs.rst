@@ -19,6 +19,7 @@ first pass, 6_final         GDS            -15.4       -0.207       -44.7      0
 second pass, 6_final        GDS            -37.8       -0.304       -22.0      0         0      30,946
 clean run, 7_eco            sign-off       -50.4       -0.403       -8.7       0         0      31,136
 fixed RTL, 6_final          GDS            -19.5       -0.244       -28.5      0         0      31,310
+fixed RTL, 7_eco            sign-off       -7.0        -0.010       -20.7      0         0      31,630
 ==========================  =============  ==========  ===========  =========  ========  =====  ===========
 
 Records:

@@ -19,10 +19,11 @@ edge.
 The design is **not signed off**. The fixed RTL (commit `0387330`) has been taken through every stage on the
 frozen outline, with `make` stage by stage on 8 threads from commit `86c6913` on, to the routed and extracted
 `7_eco` (`runs/backend_fixed_rtl.rst`), and a whole `signoff run --record` in both modes ran on it at commit
-`a5f337d`. Its result, as far as it had
-come when this was written: every check passed except slack, with setup -7.0 ps on 2 of 39,278 endpoints
-(delta lane inputs into `grant.row_rank`) and hold -20.7 ps on one scan input, and electrical, with one data
-pin 6.7 ps over the 320 ps slew limit. The figures below come from that run and that layout unless another
+`a5f337d`, in 103 minutes. It gave SIGNOFF FAIL: 25 checks passed; slack stayed open, with setup -7.0 ps on
+2 of 39,278 endpoints (delta lane inputs into `grant.row_rank`) and hold -20.7 ps on one scan input;
+electrical failed on one data pin 6.7 ps over the 320 ps slew limit, clocks on 32 register clock pins over
+60 ps at the typical corner, and record only because its pending row had nothing left to fail (the row is
+removed; `runs/signoff.csv` holds the run's 21 figures). The figures below come from that run and that layout unless another
 source is named. The run before, on the RTL before the fix (`a347ea2`), is in `runs/backend_clean_run.rst`.
 
 | target | specification | measured | source |
@@ -31,15 +32,17 @@ source is named. The run before, on the RTL before the fix (`a347ea2`), is in `r
 | fast and typical corners, setup | | met | sign-off `slack` |
 | hold | 10 ps uncertainty | -20.7 ps fast, -19.1 ps typical, -12.8 ps slow on one scan input (not met) | sign-off `slack` |
 | slew and capacitance | Liberty limits | one data pin at 326.7 ps against 320 ps (not met); capacitance met | sign-off `electrical` |
-| clock path slew | 60 ps, the kit's limit, in both SDCs | met by sign-off's reading; 50 pins over by our own script at the slow corner, worst 77.3 ps | sign-off `electrical`, `scripts/clock_slew.tcl` |
+| clock path slew | 60 ps, the kit's limit, in both SDCs | 32 register clock pins over at the typical corner, worst 70.5 ps (not met); 50 pins over by our own script at the slow corner, worst 77.3 ps | sign-off `clocks`, `scripts/clock_slew.tcl` |
 | delta in to crossing event out | at most 8 cycles | 8 cycles | testbench `+test=latency`, on RTL and both netlists (sign-off `gatesim`, 24 of 24 runs) |
 | spread throughput at 8 banks | 6 deltas a cycle | 6.552 | testbench `+test=workload` |
 | single hot queue | loses none | 8.000 deltas a cycle, no loss | testbench `+test=hot_queue` |
 | logical queue banks | 8 to 16 | 8 | testbench `FIGURE banks` |
 | size | about 50,000 instances | 183,411 cells without taps and fillers (far above the estimate, see Size) | flow report `7_eco` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop | at most 3% per rail | 1.42% (9.9 mV), worst rail | sign-off `ir` |
+| power | | 52.0 mW, of which the 24 macros 28.8 mW by the specification's 1.2 mW each | sign-off `power` |
 | SLVT share | at most 28% of cells | 0.7% (1,362 of 185,248 cells) | `scripts/slvt_share.tcl` on `7_eco` |
-| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation | `runs/backend_fixed_rtl.rst` |
+| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation, 1.42 m of wire on M2 to M7 | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
 | RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
 | mutants | | 29 of 30 (all) and 18 of 20 (control) caught; the three left change no output | sign-off `mutants` |
 | starting utilization | 52% over the core less the keep-out | 52.5% | floorplan report `2_2_floorplan` |
@@ -85,10 +88,11 @@ of the function was done to move this figure.
   A last scripted ECO on the routed database (a delay cell at this pin, a buffer on the slow data pin, and more
   setup on the two input paths) is the next step.
 - Electrical: one data pin at 326.7 ps against the 320 ps slew limit at the slow corner, in bank 7's staging.
-- Clock slew by our own script: 50 pins over 60 ps at the slow corner, worst 77.3 ps at the root buffer's input,
-  which the port buffer at the pin drives over a long wire, and register pins of histogram banks 0 and 6 up to
-  73.2 ps; sign-off's electrical check passes the clock paths. The a347ea2 layout had 142 pins over, worst
-  102.0 ps.
+- Clock slew: sign-off's `clocks` check finds 32 register clock pins over 60 ps at the typical corner (worst
+  70.5 ps, histogram banks 0 and 6), and our own script 50 pins at the slow corner, worst 77.3 ps at the root
+  buffer's input, which the port buffer at the pin drives over a long wire. The a347ea2 layout had 142 pins over
+  by our script, worst 102.0 ps. The leaf nets around the histogram macros route longer than the placement
+  estimate that the tree stage splits by.
 - The ECO route stopped twice on pins without an access point (DRT-1231) and went through at the third attempt,
   with the nets of the cells within 2 um of each such pin rerouted; the stage took almost two hours, more than
   a full reroute (`runs/backend_fixed_rtl.rst`).
