@@ -1,6 +1,7 @@
 # Back end of occupancy_monitor: clock tree, routing, finish, ECO, hand-off views and sign-off
 
-BACKEND_COMMON := $(FLOW_COMMON) flow/backend_procs.tcl constraints/func.sdc constraints/crossings.sdc
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend_procs.tcl constraints/func.sdc constraints/reference.tcl \
+                  constraints/crossings.sdc
 VIEW_CORNERS   := slow typical fast
 VIEWS          := $(BUILD)/views
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
@@ -9,7 +10,7 @@ SIGNOFF_OUT    := build/signoff/$(DESIGN)
 
 # Clock tree and repair at the slow and fast corners
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl flow/clock_procs.tcl $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
 
 # Global route and its repair
@@ -28,15 +29,28 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py 
                       $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
-# Timing ECO on the routed database: repair and legalization, then routing of the touched nets only
+# Timing ECO on the routed database, in two rounds: repair and legalization, then routing of the touched nets only.
+# The first round repairs the finish stage; the second repairs the routed and extracted first round, and mends the
+# clock tree nets that routing took over the slew limit.
+CTS_COMMON := flow/clock_procs.tcl
+ECO_ROUTE  := flow/eco_route.tcl flow/eco_route.sh
 eco: $(BUILD)/7_eco.gds
 eco-repair: $(BUILD)/7_eco_repaired.odb
-$(BUILD)/7_eco_repaired.odb: $(BUILD)/6_final.gds flow/eco.tcl $(BACKEND_COMMON)
-	$(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+$(BUILD)/7_1_eco_repaired.odb: $(BUILD)/6_final.gds flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
+	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_SLEW_PS=0 \
+	  $(OPENROAD) -log $(BUILD)/logs/7_1_eco.log flow/eco.tcl
 
-$(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb flow/eco_route.tcl flow/eco_route.sh flow/stream_gds.py \
-                    flow/layout_image.py $(BACKEND_COMMON)
-	sh flow/eco_route.sh $(BUILD) "$(OPENROAD)"
+$(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
+	sh flow/eco_route.sh $(BUILD) 7_1_eco 0 "$(OPENROAD)"
+
+# The second round keeps 15 ps of setup, since the first round lost 8 of its 10 ps to the routing of its changes,
+# and holds the tree to 55 ps at the slow corner against the 60 ps limit for the same reason.
+$(BUILD)/7_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
+	ECO_FROM=7_1_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_SLEW_PS=55 \
+	  $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb $(ECO_ROUTE) flow/stream_gds.py flow/layout_image.py $(BACKEND_COMMON)
+	sh flow/eco_route.sh $(BUILD) 7_eco 1 "$(OPENROAD)"
 
 # Hand-off views; each corner's Liberty comes from a session of its own
 views: $(VIEWS)/.done

@@ -10,6 +10,7 @@ set_kit_dont_use
 
 set block [ord::get_db_block]
 set clock_buffer BUFx12f_ASAP7_75t_L
+source flow/clock_procs.tcl
 
 # Tree wires
 # The platform estimates clock wires at 51 ohm/um, the tree runs on M5 at 19, so the estimate follows the layer.
@@ -40,22 +41,6 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -distance_between_buffers 40 -branching_point_buffers_distance 40 \
     -repair_clock_nets -apply_ndr none
-
-# Timing pin of an odb instance terminal
-proc timing_pin {iterm} {
-    set name [[$iterm getMTerm] getName]
-    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
-        if {[get_property $pin lib_pin_name] eq $name} { return $pin }
-    }
-    error "cts: no timing pin for [[$iterm getInst] getName]/$name"
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
 
 # The net that a clock pin's branch starts from: up through tree buffers to a gate, a port or the root
 proc branch_root {net} {
@@ -125,11 +110,6 @@ proc ranked_taps {nets x y goal extra reach} {
     }
     if {![llength $ranked]} { return $nearest }
     return [lsort -real -index 2 $ranked]
-}
-
-proc move_iterm {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
 }
 
 # Mean clock arrival of the registers of each clock at the slow corner, the macros being off the tree
@@ -230,60 +210,6 @@ detailed_placement
 set clock_slew_estimate_limit 48.0
 set clock_split_rounds 4
 
-proc pin_slew_ps {iterm} {
-    return [get_property [timing_pin $iterm] slew_max]
-}
-
-proc split_clock_net {net index} {
-    set block [ord::get_db_block]
-    set driver [net_driver $net]
-    set inst [$driver getInst]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
-    }
-    if {[llength $loads] < 2} { return 0 }
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-
-    set clone [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$index"]
-    set clone_net [odb::dbNet_create $block "clknet_split_$index"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[$inst findITerm A] getNet]
-    [$clone findITerm Y] connect $clone_net
-    foreach load $far { move_iterm [lindex $load 0] $clone_net }
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-    }
-    lassign [$inst getLocation] x y
-    # Halfway between the first driver and the centroid of the loads it takes
-    $clone setLocation [expr {($x + $sum_x / [llength $far]) / 2}] [expr {($y + $sum_y / [llength $far]) / 2}]
-    $clone setPlacementStatus PLACED
-    return 1
-}
-
-# A tree buffer at a given place that takes every load of a net
-proc buffer_clock_net {net name x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] "clkbuf_$name"]
-    set buffered [odb::dbNet_create $block "clknet_$name"]
-    $buffered setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { move_iterm $iterm $buffered }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-}
-
 set split_index 0
 for {set round 0} {$round < $clock_split_rounds} {incr round} {
     estimate_parasitics -placement
@@ -302,7 +228,7 @@ for {set round 0} {$round < $clock_split_rounds} {incr round} {
             continue
         }
         if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            incr split_index [split_clock_net $net $split_index]
+            incr split_index [split_clock_net $net split_$split_index]
             continue
         }
         # A clock gate drives its loads through a tree buffer placed beside it

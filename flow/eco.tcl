@@ -1,51 +1,114 @@
-# Timing ECO on the routed database: repair on extracted parasitics and legalize; flow/eco_route.tcl routes what changed
+# Timing ECO on a routed database: repair on extracted parasitics and legalize; flow/eco_route.tcl routes what changed
+#
+# Two rounds: the first on the finish stage (6_final to 7_1_eco), the second on the routed and extracted first
+# round (7_1_eco to 7_eco), which also mends clock tree nets whose slew routing raised over the limit. The
+# Makefile names the stages and margins of each round.
+#   ECO_FROM, ECO_TO        stage read (its .odb and .spef) and stage written (ECO_TO_repaired.odb, ECO_TO.guide)
+#   ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS
+#   ECO_CLOCK_SLEW_PS       tree nets with a load over this slew at the slow corner get a second driver or a
+#                           repeater; 0 leaves the tree as it is
 
 source flow/platform.tcl
 source flow/backend_procs.tcl
+foreach name {ECO_FROM ECO_TO ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_SLEW_PS} {
+    if {![info exists ::env($name)]} { error "eco: $name is not set" }
+}
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+
 read_kit_libs {slow fast}
-read_db [checkpoint 6_final]
+read_db [checkpoint $from]
 set ::clock_tree_built 1
-read_mode_constraints func
 set_kit_rc
 set_kit_dont_use
 
 set block [ord::get_db_block]
-file delete $results/7_eco_pins.txt
+file delete $results/${to}_pins.txt
 
-# Parasitics per corner
-# The kit has one set of extraction rules, so both corners read the finish stage's extraction.
+# Parasitics per corner, then the constraints
+# The kit has one set of extraction rules, so both corners read the stage's extraction. The SDC comes after it,
+# since the port budgets take the register nearest the mean clock arrival as their reference: read before the
+# parasitics, that choice was made on bare wires and fell on a register whose late arrival was 9.6 ps earlier
+# than the one that sign-off picks, and the flow read input setup 9.6 ps better than sign-off.
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $results/6_final.spef
+    read_spef -corner $corner $results/$from.spef
 }
-report_stage 7_eco_before
+read_mode_constraints func
+report_stage ${to}_before
 
-# Cells as routed: master, place and nets
-set before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
+# Cells as routed: master, place and the signal net on each pin
+proc signal_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] } else { lappend nets "" }
     }
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    return $nets
+}
+set before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock tree slew
+# Leaf nets that read under the tree stage's estimate can route longer around the macros, and the wire from the
+# clock port's buffer to the root buffer runs across half the die. On the extracted layout, a tree net with a
+# load over the limit gets a second driver beside its first that takes the far half of its loads, or, where it
+# has three loads or fewer, a repeater halfway to each load over the limit. A second driver keeps the registers'
+# depth in the tree; a repeater delays only what lies behind it.
+if {$clock_slew_limit > 0} {
+    set clock_buffer BUFx12f_ASAP7_75t_L
+    source flow/clock_procs.tcl
+    set edits {}
+    foreach clock_net [sta::find_all_clk_nets] {
+        set net [$block findNet [$clock_net getName]]
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        set over [lmap iterm $loads { if {[pin_slew_ps $iterm] <= $clock_slew_limit} continue; set iterm }]
+        if {![llength $over]} continue
+        set worst [tcl::mathfunc::max {*}[lmap iterm $over { pin_slew_ps $iterm }]]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            puts [format "eco: clock net %s reaches %.1f ps behind a port or a gate, left as it is" [$net getName] $worst]
+            continue
+        }
+        set index [llength $edits]
+        if {[llength $loads] > 3} {
+            split_clock_net $net eco_split_$index
+            lappend edits [format "%s %.1f ps, %d loads: second driver" [$net getName] $worst [llength $loads]]
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        foreach iterm $over {
+            lassign [$iterm getAvgXY] found load_x load_y
+            buffer_clock_net $net eco_repeat_${index}_[llength $edits] [expr {($x + $load_x) / 2}] \
+                [expr {($y + $load_y) / 2}] [list $iterm]
+            lappend edits [format "%s %.1f ps at %s: repeater" [$net getName] $worst [[$iterm getInst] getName]]
+        }
+    }
+    puts "eco: [llength $edits] clock tree edits over [format %.1f $clock_slew_limit] ps"
+    foreach edit $edits { puts "eco:   $edit" }
 }
 
 # Repair
-# The repair keeps 10 ps of setup and hold in hand for the difference between this extraction and the next. Hold
-# repair keeps off the input ports' nets and keeps 10 ps of setup on what it delays, so that no hold buffer lands
+# The repair keeps setup and hold in hand for the difference between this extraction and the next. Hold repair
+# keeps off the input ports' nets and keeps the setup margin on what it delays, so that no hold buffer lands
 # ahead of a setup-critical cone.
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set input_nets [port_input_nets]
 set_nets_dont_touch $input_nets 1
-if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
 }
 set_nets_dont_touch $input_nets 0
-repair_hold_at_pins 10 3 0
+repair_hold_at_pins $hold_margin 3 0
 
 # Only new and resized cells move; every other cell is locked through legalization
 foreach inst [$block getInsts] {
@@ -59,19 +122,25 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Nets whose pins changed or moved: those of new, resized or moved cells, and those that lost a removed cell
+# Nets whose pins changed or moved: those of new, resized, moved or reconnected cells, before and after, and those
+# that lost a removed cell. A cell whose pin went to another net (a load taken by a new driver, swapped inputs)
+# leaves its old net with a wire to that pin.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
     set name [$inst getName]
+    set nets [signal_nets $inst]
     if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        lassign [dict get $before $name] master location old_nets
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $nets eq $old_nets} continue
+        foreach net_name $old_nets {
+            if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} { dict set touched $net_name 1 }
+        }
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    foreach net_name $nets {
+        if {$net_name ne ""} { dict set touched $net_name 1 }
     }
 }
 dict for {name entry} $before {
@@ -89,9 +158,9 @@ foreach name [dict keys $touched] {
         incr destroyed
     }
 }
-puts "eco: $changed cells added, resized, moved or removed; wires of $destroyed of [dict size $touched] touched nets removed"
+puts "eco: $changed cells added, resized, moved, reconnected or removed; wires of $destroyed of [dict size $touched] touched nets removed"
 
 # Guides for the touched nets; the routing session reads them with the rest
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-write_guides $results/7_eco.guide
-write_db [checkpoint 7_eco_repaired]
+global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
+write_guides $results/$to.guide
+write_db [checkpoint ${to}_repaired]

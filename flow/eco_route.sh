@@ -1,14 +1,18 @@
 #!/bin/sh
-# Routing of the ECO, tried again while detailed routing stops on pins without an access point (DRT-1231)
-# The pins that stopped earlier attempts on the same repaired database stay listed in 7_eco_pins.txt, which the
+# Routing of an ECO round, tried again while detailed routing stops on pins without an access point (DRT-1231)
+# Arguments: results folder, the round's stage, 1 for the last round, openroad command.
+# The pins that stopped earlier attempts on the same repaired database stay listed in STAGE_pins.txt, which the
 # repair stage empties.
 set -u
 results=$1
-openroad=$2
+stage=$2
+final=$3
+openroad=$4
+export ECO_STAGE=$stage ECO_FINAL=$final
 attempts=4
 attempt=1
 while [ $attempt -le $attempts ]; do
-    log=$results/logs/7_eco_route_$attempt.log
+    log=$results/logs/${stage}_route_$attempt.log
     # The session's output goes to the log directly, since the tool's own log is written in blocks and a
     # stopped session can leave its last lines out
     if $openroad flow/eco_route.tcl > "$log" 2>&1; then
@@ -21,7 +25,7 @@ while [ $attempt -le $attempts ]; do
         echo "eco_route: attempt $attempt failed without DRT-1231, see $log"
         exit 1
     fi
-    echo "$pins" >> "$results/7_eco_pins.txt"
+    echo "$pins" >> "$results/${stage}_pins.txt"
     echo "eco_route: attempt $attempt stopped on pins without access: $pins"
     attempt=$((attempt + 1))
 done

@@ -1,11 +1,17 @@
-# Routing of the ECO: only the nets without wires route, then antennas, fill, outputs, extraction and GDS
+# Routing of an ECO round: only the nets without wires route, then antennas, fill, outputs and extraction; the
+# last round also writes the GDS and the layout picture
+#   ECO_STAGE   the round's stage (reads ECO_STAGE_repaired.odb and ECO_STAGE.guide)
+#   ECO_FINAL   1 for the last round
 
 source flow/platform.tcl
 source flow/backend_procs.tcl
+foreach name {ECO_STAGE ECO_FINAL} {
+    if {![info exists ::env($name)]} { error "eco_route: $name is not set" }
+}
+set stage $::env(ECO_STAGE)
 read_kit_libs {slow fast}
-read_db [checkpoint 7_eco_repaired]
+read_db [checkpoint ${stage}_repaired]
 set ::clock_tree_built 1
-read_mode_constraints func
 set_kit_rc
 
 set block [ord::get_db_block]
@@ -14,7 +20,7 @@ set route_arguments [list -verbose 1]
 
 # Pins that an earlier attempt found without an access point (DRT-1231): the wires of every net on their cells,
 # and on the cells within 2 um of them, route again too
-set pin_list $results/7_eco_pins.txt
+set pin_list $results/${stage}_pins.txt
 if {[file exists $pin_list]} {
     set channel [open $pin_list r]
     set destroyed 0
@@ -50,11 +56,11 @@ if {[file exists $pin_list]} {
     puts "eco_route: wires of $destroyed nets removed around pins without access"
 }
 
-read_guides $results/7_eco.guide
-detailed_route {*}$route_arguments -output_drc $reports/7_eco_drc.rpt
-for {set round 0} {$round < 3 && [check_antennas -report_file $reports/7_eco_antennas.txt]} {incr round} {
+read_guides $results/$stage.guide
+detailed_route {*}$route_arguments -output_drc $reports/${stage}_drc.rpt
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/${stage}_antennas.txt]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_arguments -output_drc $reports/7_eco_drc.rpt
+    detailed_route {*}$route_arguments -output_drc $reports/${stage}_drc.rpt
 }
 puts "eco_route: [drt::detailed_route_num_drvs] violations after detailed routing"
 
@@ -64,22 +70,25 @@ check_placement
 global_connect
 
 # Outputs, ahead of extraction
-write_db [checkpoint 7_eco]
-write_def $results/7_eco.def
-write_verilog -remove_cells [physical_masters] $results/7_eco.v
+write_db [checkpoint $stage]
+write_def $results/$stage.def
+write_verilog -remove_cells [physical_masters] $results/$stage.v
 
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/7_eco.spef
+write_spef $results/$stage.spef
+# The constraints follow the parasitics, so that the port budgets' reference register is chosen on them
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $results/7_eco.spef
+    read_spef -corner $corner $results/$stage.spef
 }
-report_stage 7_eco
+read_mode_constraints func
+report_stage $stage
 
-# GDS and the layout picture of the final stage
-write_stage_gds 7_eco
+# GDS and the layout picture of the last round
+if {!$::env(ECO_FINAL)} { exit }
+write_stage_gds $stage
 file mkdir runs
-exec env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd layout=$results/7_eco.gds \
+exec env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd layout=$results/$stage.gds \
     -rd lefs=[join [memory_lefs]] -rd keepout=$keepout_size -rd keepout_layers=[join $keepout_routing_layers] \
     -rd out=runs/layout.png -rd width=900 >@ stdout 2>@ stderr

@@ -5,7 +5,6 @@ source flow/backend_procs.tcl
 read_kit_libs {slow fast}
 read_db [checkpoint 5_2_route]
 set ::clock_tree_built 1
-read_mode_constraints func
 set_kit_rc
 
 # The database and DEF go out ahead of extraction, which drops the router's patches
@@ -19,9 +18,11 @@ set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+# The constraints follow the parasitics, so that the port budgets' reference register is chosen on them
 foreach corner [sta::scenes] {
     read_spef -corner $corner $results/6_final.spef
 }
+read_mode_constraints func
 report_stage 6_final
 
 # GDS

@@ -9,7 +9,7 @@ failing at sign-off. Hold at the fast corner already agreed (-8.7 ps in the flow
 Cause
 -----
 
-We timed the same database and parasitics again in separate sessions, changing one input at a time.
+The same database and parasitics were timed again in separate sessions, changing one input at a time.
 
 ===================================================================  =============  ========
 session on the ``a347ea2`` 7_eco                                     slow WNS (ps)  TNS (ps)
@@ -26,12 +26,12 @@ Neither the via resistance nor the clock gates' conditional arcs moved the figur
 number of corners in the session. The port budgets count from a reference register that ``at_mean_arrival``
 picks nearest the mean clock arrival. With both corners loaded it takes the register nearest the mean at both,
 which was ``hist_switch.g_fifo[3].entries[100]`` at 385.5 ps at the slow corner. Alone, the slow corner takes
-one much nearer its own mean, 397.0 ps in sign-off's session and 402.1 ps in ours. Every input path into the
+one much nearer its own mean, 397.0 ps in sign-off's session and 402.1 ps in the flow's. Every input path into the
 block starts from that arrival, so the two-corner session read input setup 11.5 ps better than sign-off.
 
 The remaining 5.1 ps, on the pessimistic side, comes from the choice of reference register itself. The
 registers nearest the mean lie within a few picoseconds of each other, and sign-off's session, which reads its
-own export of the layout, picked a different one (``sweep.timer_prescale[3]``) from ours
+own export of the layout, picked a different one (``sweep.timer_prescale[3]``) from the flow's
 (``g_bank[2].queue_bank.staging.entry_dequeue_sum[39]``).
 
 Fix
@@ -72,9 +72,31 @@ sign-off, slow alone  ``grant.g_slot[3].stored_length[39]``  445.1 ps
 ====================  =====================================  ===============================
 
 Both are registers nearest the slow corner's mean, where each arrival is the midpoint of early and late. The
-registers near the mean differ in their spread between early and late, so the one picked decides the input
-budget to within about 10 ps, and the two sessions, with extractions of their own, picked different ones. The
-flow's timing of input paths is therefore only good to about 10 ps against sign-off, and the ECO's 10 ps of
-setup margin is not enough there. What remains to be done is either to keep 20 ps of setup on input paths in
-the ECO, or to let the flow take, among the registers within a picosecond of the mean, the one with the latest
-arrival for input setup.
+registers near the mean differ in their spread between early and late, so the register picked decides the input
+budget to within about 10 ps.
+
+Cause: the constraints were read before the parasitics
+-------------------------------------------------------
+
+The flow's sessions read the SDC first and the SPEF after it. ``at_mean_arrival`` runs while the SDC is read, so
+it picked its register on bare wires, and that choice then stood once the parasitics were in. Sign-off reads the
+parasitics first. The fixed RTL's first ECO round (``7_1_eco``) was timed again at the slow corner alone,
+changing one input at a time; these sessions were run by hand from the build folder and are not part of ``make``.
+
+=====================================================================  =====================================  =============
+session on the fixed RTL's ``7_1_eco``, slow corner                    reference register of the budgets      setup WNS (ps)
+=====================================================================  =====================================  =============
+flow's SPEF, SDC read before it                                        ``core_reset_sync.first_stage``        +2.6
+sign-off's SPEF, SDC read before it                                    ``core_reset_sync.first_stage``        +2.6
+flow's SPEF, sign-off's Liberty (clock gates without their ``when``)   ``core_reset_sync.first_stage``        +2.6
+flow's SPEF, SDC read after it                                         ``grant.g_slot[3].stored_length[39]``  -7.0
+sign-off, slow session                                                 ``grant.g_slot[3].stored_length[39]``  -7.0
+=====================================================================  =====================================  =============
+
+The two extractions give the same timing, and the clock gates' conditional arcs change nothing; the order of
+reading alone moves the reference and the 9.6 ps. The finish stage, both ECO rounds and their routing now read
+the SDC after the SPEF. The second ECO round's own report, in a session with the slow and fast corners, then
+read -7.0 ps of slow setup (TNS -10.0 ps) and -20.7 ps of fast hold on the ``7_1_eco`` database, the figures of
+sign-off's run on the same layout, before it repaired anything. The ``a347ea2`` figures above were taken with
+the same order of reading, so part of their difference may have had this cause too; that layout was not timed
+again.
