@@ -35,8 +35,12 @@ module occupancy_monitor_tb;
 
   // Clocks and resets
   realtime core_period;
-  logic core_clk;
-  logic telemetry_clk;
+  // Clocks start low at power-up
+  // Power-up randomization also sets bench variables: a clock that came up high fell at time 0 when the clock
+  // process cleared it, which stepped the cycle counters and the traffic generator once more and gave another
+  // traffic sample.
+  logic core_clk = 1'b0;
+  logic telemetry_clk = 1'b0;
   logic core_rst_n;
   logic telemetry_rst_n;
 
