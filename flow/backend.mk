@@ -29,15 +29,16 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py 
                       $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
-# Timing ECO on the routed database, in two rounds: repair and legalization, then routing of the touched nets only.
-# The first round repairs the finish stage; the second repairs the routed and extracted first round, and mends the
-# clock tree nets that routing took over the slew limit.
+# Timing ECO on the routed database, in three rounds, each a repair and legalization followed by routing of the
+# touched nets only. The first round repairs the finish stage. The second repairs the routed and extracted first
+# round and mends the clock tree nets that routing took over the slew limit. Its repair times the new tree nets on
+# estimates, so the third round repairs again on the extracted tree, where it only makes tree drivers stronger.
 CTS_COMMON := flow/clock_procs.tcl
 ECO_ROUTE  := flow/eco_route.tcl flow/eco_route.sh
 eco: $(BUILD)/7_eco.gds
 eco-repair: $(BUILD)/7_eco_repaired.odb
 $(BUILD)/7_1_eco_repaired.odb: $(BUILD)/6_final.gds flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_SLEW_PS=0 \
+	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=0 ECO_CLOCK_SLEW_PS=0 \
 	  $(OPENROAD) -log $(BUILD)/logs/7_1_eco.log flow/eco.tcl
 
 $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
@@ -45,8 +46,17 @@ $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMO
 
 # The second round keeps 15 ps of setup, since the first round lost 8 of its 10 ps to the routing of its changes,
 # and holds the tree to 55 ps at the slow corner against the 60 ps limit for the same reason.
-$(BUILD)/7_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=7_1_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_SLEW_PS=55 \
+$(BUILD)/7_2_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
+	ECO_FROM=7_1_eco ECO_TO=7_2_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	  ECO_CLOCK_SLEW_PS=55 \
+	  $(OPENROAD) -log $(BUILD)/logs/7_2_eco.log flow/eco.tcl
+
+$(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
+	sh flow/eco_route.sh $(BUILD) 7_2_eco 0 "$(OPENROAD)"
+
+$(BUILD)/7_eco_repaired.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
+	ECO_FROM=7_2_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	  ECO_CLOCK_SLEW_PS=0 \
 	  $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb $(ECO_ROUTE) flow/stream_gds.py flow/layout_image.py $(BACKEND_COMMON)

@@ -1,22 +1,25 @@
 # Timing ECO on a routed database: repair on extracted parasitics and legalize; flow/eco_route.tcl routes what changed
 #
-# Two rounds: the first on the finish stage (6_final to 7_1_eco), the second on the routed and extracted first
-# round (7_1_eco to 7_eco), which also mends clock tree nets whose slew routing raised over the limit. The
-# Makefile names the stages and margins of each round.
+# Three rounds: the first on the finish stage (6_final to 7_1_eco); the second on the routed and extracted first
+# round (7_1_eco to 7_2_eco), which also mends clock tree nets whose slew routing raised over the limit; the third
+# (7_2_eco to 7_eco) on the extracted tree that the second changed. The Makefile names the stages and margins.
 #   ECO_FROM, ECO_TO        stage read (its .odb and .spef) and stage written (ECO_TO_repaired.odb, ECO_TO.guide)
 #   ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS
-#   ECO_CLOCK_SLEW_PS       tree nets with a load over this slew at the slow corner get a second driver or a
-#                           repeater; 0 leaves the tree as it is
+#   ECO_CLOCK_DRIVE_PS      tree nets with a pin over this slew at the slow corner get a stronger driver of the
+#                           same kind; 0 leaves the drivers as they are
+#   ECO_CLOCK_SLEW_PS       tree nets with a load still over this slew get a second driver or a repeater; 0 leaves
+#                           the tree's structure as it is
 
 source flow/platform.tcl
 source flow/backend_procs.tcl
-foreach name {ECO_FROM ECO_TO ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_SLEW_PS} {
+foreach name {ECO_FROM ECO_TO ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVE_PS ECO_CLOCK_SLEW_PS} {
     if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set clock_drive_limit $::env(ECO_CLOCK_DRIVE_PS)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
 
 read_kit_libs {slow fast}
@@ -57,6 +60,43 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock tree drivers
+# A clock gate or a macro's clock buffer whose own output is over the limit is too weak for its net. A stronger
+# cell of the same kind fixes that without a new net, so the extracted wires stay valid for the repair below.
+set clock_buffer BUFx12f_ASAP7_75t_L
+source flow/clock_procs.tcl
+set stronger {
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+proc clock_net_slew_ps {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set worst [expr {max($worst, [pin_slew_ps $iterm])}] }
+    }
+    return $worst
+}
+if {$clock_drive_limit > 0} {
+    set resized {}
+    foreach clock_net [sta::find_all_clk_nets] {
+        set net [$block findNet [$clock_net getName]]
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set first [[$inst getMaster] getName]
+        set worst [clock_net_slew_ps $net]
+        while {$worst > $clock_drive_limit && [dict exists $stronger [[$inst getMaster] getName]]} {
+            replace_cell [get_cells [$inst getName]] [dict get $stronger [[$inst getMaster] getName]]
+            set worst [clock_net_slew_ps $net]
+        }
+        if {[[$inst getMaster] getName] ne $first} {
+            lappend resized [format "%s %s to %s, %.1f ps" [$inst getName] $first [[$inst getMaster] getName] $worst]
+        }
+    }
+    puts "eco: [llength $resized] clock drivers made stronger for [format %.1f $clock_drive_limit] ps"
+    foreach entry $resized { puts "eco:   $entry" }
+}
+
 # Clock tree slew
 # Leaf nets that read under the tree stage's estimate can route longer around the macros, and the wire from the
 # clock port's buffer to the root buffer runs across half the die. On the extracted layout, a tree net with a
@@ -64,8 +104,6 @@ global_route -start_incremental
 # has three loads or fewer, a repeater halfway to each load over the limit. A second driver keeps the registers'
 # depth in the tree; a repeater delays only what lies behind it.
 if {$clock_slew_limit > 0} {
-    set clock_buffer BUFx12f_ASAP7_75t_L
-    source flow/clock_procs.tcl
     set edits {}
     foreach clock_net [sta::find_all_clk_nets] {
         set net [$block findNet [$clock_net getName]]
@@ -121,6 +159,7 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+report_stage ${to}_repaired
 
 # Nets whose pins changed or moved: those of new, resized, moved or reconnected cells, before and after, and those
 # that lost a removed cell. A cell whose pin went to another net (a load taken by a new driver, swapped inputs)
