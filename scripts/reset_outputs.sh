@@ -24,7 +24,7 @@ done
 # The kit cells of the RTL come from tests/models, the macros from models
 iverilog -g2012 -o "$work/reset_outputs.vvp" -s reset_outputs_tb \
   tests/reset_outputs_tb.sv "$work"/rtl/*.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv \
-  tests/models/ICGx1_ASAP7_75t_L.v tests/models/DFFASRHQNx1_ASAP7_75t_L.v 2> "$work/compile.log" || {
+  tests/models/ICG_ASAP7_75t_L.v tests/models/DFFASRHQNx1_ASAP7_75t_L.v 2> "$work/compile.log" || {
   cat "$work/compile.log" >&2
   exit 1
 }

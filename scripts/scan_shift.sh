@@ -36,10 +36,10 @@ echo "write_verilog -noattr $work/cells.v" >> "$script"
 yosys -q -l "$work/cells.log" -s "$script"
 
 # Chains traced in the netlist, so that the simulation compares against their own lengths and polarities
-tclsh scripts/scan_chains.tcl "$netlist" "$work/chains.txt" "$work/cells.v" tests/models/ICGx1_ASAP7_75t_L.v \
+tclsh scripts/scan_chains.tcl "$netlist" "$work/chains.txt" "$work/cells.v" tests/models/ICG_ASAP7_75t_L.v \
   models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-  tests/scan_shift_tb.sv tests/models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv "$work/cells.v" "$netlist"
+  tests/scan_shift_tb.sv tests/models/ICG_ASAP7_75t_L.v models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv "$work/cells.v" "$netlist"
 vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" | tee "$work/scan_shift.log"
 grep -q '^SCAN PASS$' "$work/scan_shift.log"
