@@ -28,18 +28,19 @@ During scan shift both resets must be held high, because the reset synchronizers
 The clocks reach the registers through the block's own trees. The table gives the mean insertion delay at the
 registers, from the clock pin, and how far the registers on port paths lie from that mean, each arrival taken
 midway between early and late. It was measured by ``scripts/port_clocks.tcl`` on the extracted ``7_eco``
-layout of the fixed RTL, one corner a session. The port budgets count from the mean, so a top level that
-balances its clock to the block's pin needs to allow for the insertion delay.
+layout of the fixed RTL after the third ECO round (commit ``8cd82de``), one corner a session. The port budgets
+count from the mean, so a top level that balances its clock to the block's pin needs to allow for the insertion
+delay.
 
 =================  =======  ==============  ==============================  ===============================
 Clock              Corner   Mean insertion  Input port registers from mean  Output port registers from mean
 =================  =======  ==============  ==============================  ===============================
-``core_clk``       slow     413.7 ps        -23.3 to +10.2 ps (641)         -16.6 to +9.9 ps (67)
-``core_clk``       typical  314.9 ps        -18.2 to +11.2 ps (641)         -16.2 to +9.7 ps (67)
-``core_clk``       fast     258.8 ps        -15.1 to +12.5 ps (641)         -14.9 to +10.6 ps (67)
-``telemetry_clk``  slow     76.8 ps         -1.2 to +1.0 ps (9)             -1.9 to +2.3 ps (67)
-``telemetry_clk``  typical  56.9 ps         -1.1 to +1.0 ps (9)             -1.9 to +2.0 ps (67)
-``telemetry_clk``  fast     45.9 ps         -1.2 to +1.1 ps (9)             -2.2 to +2.0 ps (67)
+``core_clk``       slow     417.1 ps        -32.0 to +3.1 ps (641)          -27.1 to -8.4 ps (67)
+``core_clk``       typical  316.0 ps        -23.6 to +4.2 ps (641)          -22.0 to -4.9 ps (67)
+``core_clk``       fast     258.8 ps        -20.5 to +5.2 ps (641)          -18.9 to -2.5 ps (67)
+``telemetry_clk``  slow     76.3 ps         -1.2 to +1.1 ps (9)             -1.9 to +2.2 ps (67)
+``telemetry_clk``  typical  56.6 ps         -1.1 to +1.1 ps (9)             -1.9 to +2.0 ps (67)
+``telemetry_clk``  fast     45.7 ps         -1.1 to +1.1 ps (9)             -2.2 to +1.9 ps (67)
 =================  =======  ==============  ==============================  ===============================
 
 Port budgets
@@ -112,9 +113,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layout (``7_eco``) into ``build/occupancy_monitor/views``.
-The abstract and the timing models are to be committed in ``views/`` from the signed-off build, with
-sign-off comparing the committed copies with the ones just built; that has not been done yet. The pin and macro
-tables below come from the views of the ``a347ea2`` layout, whose floorplan and pins the frozen outline keeps.
+The abstract and the three timing models are committed in ``views/``, and sign-off compares the committed
+copies with the ones that its run built. The pin and macro tables below are generated from the same views.
 
 ==========  =================================================================================================
 View        Content

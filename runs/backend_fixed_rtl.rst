@@ -20,7 +20,7 @@ synthesis to placement  \-             \-        \-         \-         \-       
 5_1_grt, before repair  -120.5         -26,199   -7.6       -26.9      179,540  24,859      \-
 5_1_grt, after repair   1.9            0.0       -7.6       -26.9      180,146  24,943      16
 6_final, extracted      -19.5          -244.1    -26.9      -28.5      180,146  24,943      66 + 6
-7_eco, extracted        2.6            0.0       -12.8      -20.7      183,411  25,183      see ECO
+7_1_eco, extracted      2.6            0.0       -12.8      -20.7      183,411  25,183      see ECO
 ======================  =============  ========  =========  =========  =======  ==========  =======
 
 The starting utilization on the frozen outline is 52.5% (``2_2_floorplan``). Global routing had no overflow at
@@ -52,6 +52,10 @@ the last layout; the setup margin sends the delay further from the drivers, onto
 
 ECO
 ---
+
+The first ECO round's output was called ``7_eco`` when it ran, and was signed off under that name (below). The
+ECO now has three rounds (commits ``4d7d727`` and ``8cd82de``, under *Later ECO rounds*), and this layout is
+their first, ``7_1_eco``.
 
 On the extracted ``6_final`` the worst setup paths ran from the core reset synchronizer into the profile
 tables, and the hold misses were input paths straight into port registers (``delta_queue[20]`` to
@@ -128,3 +132,47 @@ budgets (``timing_correlation.rst``). Hold agreed to the picosecond. The project
 macro release, SLVT share (0.7%), keep-out, bank read slack (worst 13.9 ps), scan shift through 24 chains and
 reset outputs pass; ``scripts/clock_slew.tcl`` fails with 50 pins over 60 ps at the slow corner, worst 77.3 ps
 at the root buffer's input; ``make check-views`` passes.
+
+Later ECO rounds
+----------------
+
+Two more rounds ran on the routed first round, each a repair on the extracted layout and a routing of the nets
+that it touched, with ``make`` on 8 threads from commits ``4d7d727`` (second round) and ``8cd82de`` (third). The
+first round was not run again. Both rounds read the constraints after the parasitics, so their reports start
+from sign-off's figures (``timing_correlation.rst``).
+
+==================================  =============  =========  =========  =======  ==========  =============
+stage                               slow WNS (ps)  slow hold  fast hold  cells    area (um2)  route attempts
+==================================  =============  =========  =========  =======  ==========  =============
+7_1_eco, as the second round reads  -7.0           -12.8      -20.7      183,411  25,183      \-
+7_2_eco repair, before routing      15.2           \-         \-         \-       \-          \-
+7_2_eco, extracted                  1.0            2.5        -11.2      184,976  25,301      3
+7_eco repair, before routing        14.8           5.3        9.2        185,668  25,352      \-
+7_eco, extracted                    8.8            5.4        4.3        185,668  25,352      2
+==================================  =============  =========  =========  =======  ==========  =============
+
+The second round first mended the clock tree nets over 55 ps at the slow corner on the extracted layout: 13 nets
+got a second driver (the histogram switch's output branches, leaves around the histogram macros, two staging
+gates of bank 1) and three loads a repeater halfway to their driver, among them the root buffer
+``clkbuf_0_core_clk``, which the port buffer at the pin had driven over 94 um. The new tree nets had no
+extracted wires, so the repair timed them on estimates. It then repaired setup (134 endpoints under its 15 ps
+margin, worst -20.3 ps after the tree changes, 57 cells resized) and hold (850 endpoints under 10 ps, 1,542
+buffers and 4 delay cells); 3,247 cells changed and the wires of 4,608 nets were removed. Routing stopped twice
+on DRT-1231 (``profile_table_1.g_profile[10].stored_high[4]/SI``, then
+``hist_switch.g_fifo[2].entries[94]/SE``) and routed clean at the third attempt, 98 minutes in all.
+
+Extracted, setup held (+1.0 ps) but fast hold fell to -11.2 ps (TNS -142.4 ps), with the worst paths captured
+on the main tree behind the new root repeater: the repeater and the root buffer take 46.2 ps at the fast corner,
+against 43.2 ps for the root buffer alone before, while the launching registers on the other branch kept their
+arrival. ``scripts/clock_slew.tcl`` at the slow corner now found the register clock pins at 55.3 ps at worst
+(73.2 ps before) but 13 pins over 60 ps: the outputs of ten macro clock buffers at 62.2 to 62.6 ps, and the
+net of the clock gate ``hist_switch.g_pick[0].out_gate``, 70.9 ps, which a second driver of its branch's root
+had loaded further.
+
+The third round leaves the tree's structure alone. It makes a tree driver whose net is over 55 ps one size
+stronger until it is under, which keeps the extracted wires valid for the repair: ten macro clock buffers went
+from BUFx12f to BUFx16f, one branch buffer likewise, and the clock gate from ICGx1 to ICGx2 (37.6 ps). Its
+repair found 2 setup endpoints and 749 hold endpoints under the 10 ps margins and inserted 690 hold buffers;
+1,409 cells changed and the wires of 1,740 nets were removed. Routing stopped once on DRT-1231
+(``hist_switch.g_fifo[3].entries[18]/SI``) and routed clean at the second attempt, 66 minutes in all. Setup
+lost 6 ps and hold 5 ps from the estimate to the extraction.
