@@ -103,7 +103,11 @@ until it does.
      - medium
      - The event path takes two cycles, an 8-way pick within each row into a row register in cycle 6 and a
        2-way pick into the output register in cycle 7. The latency becomes 8 cycles, at the bound.
-     - signed-off timing of the event paths, planned; ``+test=latency`` (``event_latency_cycles``)
+     - closed on the ``7_eco`` of the fixed RTL after the third ECO round, whose slack items all pass in
+       sign-off's run of commit ``d0343c6`` (the run failed only on stale pending rows): at the slow corner the
+       row pick registers keep +261.0 ps of setup, the output registers +381.4 ps and the event outputs
+       +444.5 ps, read in a session by hand with sign-off's order of reading; ``+test=latency``
+       (``event_latency_cycles`` 8 on the RTL and both netlists)
    * - S1
      - A queue at 10 with its flag set and low mark 4 gets a dequeue of 8 in one row and an enqueue of 8 in
        the next. Merged into one net update it goes from 10 to 10, so the low event at depth 2 is lost and the

@@ -100,6 +100,20 @@ Liberty states. Sign-off therefore reads a copy of the kit's view without its po
 by ``make macro-views``, so that each macro draws the assumed 1.2 mW. Its timing is the kit's. With the kit's
 view as it is, the macros alone would draw 135 mW.
 
+=======================================  ===========================================
+Figure                                   ``7_eco`` after the third ECO round
+=======================================  ===========================================
+total power, typical corner, workload    52.1 mW
+of which the 24 macros                   28.8 mW
+clock network                            7.7 mW
+leakage                                  0.33 mW
+worst static drop, VDD                   1.42% (9.9 mV), at a clock buffer mid-block
+worst static drop, VSS                   1.06% (7.4 mV)
+=======================================  ===========================================
+
+The figures are those of sign-off's ``power`` and ``ir`` checks in the run of commit ``d0343c6``. The drop is
+the block's own, measured from its M9 feed points, and the chip's grid and bumps come on top of it.
+
 Scan
 ----
 

@@ -176,3 +176,34 @@ repair found 2 setup endpoints and 749 hold endpoints under the 10 ps margins an
 1,409 cells changed and the wires of 1,740 nets were removed. Routing stopped once on DRT-1231
 (``hist_switch.g_fifo[3].entries[18]/SI``) and routed clean at the second attempt, 66 minutes in all. Setup
 lost 6 ps and hold 5 ps from the estimate to the extraction.
+
+Sign-off of the third round
+---------------------------
+
+``signoff run signoff/occupancy_monitor.toml --record -j 13`` ran on the third round's ``7_eco`` at commit
+``d0343c6`` in 96 minutes::
+
+    SIGNOFF FAIL occupancy_monitor (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable:
+    frozen, antenna, levels, faults, record
+
+Every item of the three failed checks passed; each failed only on its pending row, which had nothing left to
+fail (``nothing fails under the pending row ...: remove the row``). The rows were removed after the run.
+
+=============================  ===========================================================================
+check                          result
+=============================  ===========================================================================
+slack, setup SS / TT / FF      +8.8 / +176.4 / +264.3 ps; the slow corner's worst is bank 7's macro read path
+slack, hold SS / TT / FF       +5.4 / +10.3 / +4.3 ps, in both modes
+electrical                     worst data pin 312.2 ps against 320 ps, no pin over
+clocks                         register clock pins at most 49.6 ps at the typical corner; port registers
+                               within 33.3 ps of the mean (``core_clk``, slow)
+ir                             1.42% (9.9 mV) on VDD, 1.06% on VSS
+power                          52.1 mW, macros 28.8 mW
+drc, lvs, routing              pass, 0 router violations, 1.43 m of wire
+gatesim, equiv, rebuilt        pass (24 of 24 runs; the committed views equal the built ones)
+=============================  ===========================================================================
+
+The flow's report of the same layout read +8.8 ps of slow setup, +5.4 ps of slow hold and +4.3 ps of fast hold,
+sign-off's figures to the tenth of a picosecond. The project's checks pass on this layout (``make checks
+check-views``) once the clock gate model covers every gate size: the first ``make checks`` traced chains 13 to
+20 as clocked from the net of the clock gate that the third round made an ICGx2, which had no model, and failed.

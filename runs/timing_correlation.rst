@@ -100,3 +100,13 @@ read -7.0 ps of slow setup (TNS -10.0 ps) and -20.7 ps of fast hold on the ``7_1
 sign-off's run on the same layout, before it repaired anything. The ``a347ea2`` figures above were taken with
 the same order of reading, so part of their difference may have had this cause too; that layout was not timed
 again.
+
+On the third ECO round's ``7_eco``, both reading the constraints after the parasitics:
+
+=====================  ====================  ========
+figure                 flow (two corners)    sign-off
+=====================  ====================  ========
+slow setup WNS         +8.8 ps               +8.8 ps
+slow hold WNS          +5.4 ps               +5.4 ps
+fast hold WNS          +4.3 ps               +4.3 ps
+=====================  ====================  ========

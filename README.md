@@ -9,46 +9,67 @@ carries 16 of them. The specification and interface are in `doc/`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the GDS of the routed design of the fixed RTL after the ECO stage, `7_eco`
+The picture is the GDS of the routed design of the fixed RTL after the last ECO round, `7_eco`
 (`runs/backend_fixed_rtl.rst`), drawn by `flow/layout_image.py`: queue macros in pairs along the north and
 south edges, histogram macros against the east edge, the keep-out in the northeast corner, and the pins by
 edge.
 
 ## Status
 
-The design is **not signed off**. The fixed RTL (commit `0387330`) has been taken through every stage on the
-frozen outline, with `make` stage by stage on 8 threads from commit `86c6913` on, to the routed and extracted
-`7_eco` (`runs/backend_fixed_rtl.rst`), and a whole `signoff run --record` in both modes ran on it at commit
-`a5f337d`, in 103 minutes. It gave SIGNOFF FAIL: 25 checks passed; slack stayed open, with setup -7.0 ps on
-2 of 39,278 endpoints (delta lane inputs into `grant.row_rank`) and hold -20.7 ps on one scan input;
-electrical failed on one data pin 6.7 ps over the 320 ps slew limit, clocks on 32 register clock pins over
-60 ps at the typical corner, and record only because its pending row had nothing left to fail (the row is
-removed; `runs/signoff.csv` holds the run's 21 figures). The figures below come from that run and that layout unless another
-source is named. The run before, on the RTL before the fix (`a347ea2`), is in `runs/backend_clean_run.rst`.
+The design is **not signed off yet**. The fixed RTL (commit `0387330`) was taken through every stage on the
+frozen outline with `make` on 8 threads, stage by stage in one checkout rather than by one `make signoff` from a
+clean checkout, to the routed and extracted `7_eco` of the three-round ECO (commit `8cd82de`,
+`runs/backend_fixed_rtl.rst`). A whole `signoff run --record` in both modes ran on it at commit `d0343c6` and
+gave SIGNOFF FAIL with 26 checks passed. Every item of slack, electrical and clocks passed. Those three checks
+failed only on their pending rows, which had nothing left to fail and had to be removed. The rows are now
+removed, and a second whole run started at the same layout; its verdict is not in this commit. The release run
+from a clean checkout has not been made. The figures below come from the first run on that layout
+(`runs/signoff.csv`) unless another source is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS -7.0 ps on 2 of 39,278 endpoints, TNS -0.010 ns (not met) | sign-off `slack`, `7_eco` |
-| fast and typical corners, setup | | met | sign-off `slack` |
-| hold | 10 ps uncertainty | -20.7 ps fast, -19.1 ps typical, -12.8 ps slow on one scan input (not met) | sign-off `slack` |
-| slew and capacitance | Liberty limits | one data pin at 326.7 ps against 320 ps (not met); capacitance met | sign-off `electrical` |
-| clock path slew | 60 ps, the kit's limit, in both SDCs | 32 register clock pins over at the typical corner, worst 70.5 ps (not met); 50 pins over by our own script at the slow corner, worst 77.3 ps | sign-off `clocks`, `scripts/clock_slew.tcl` |
-| delta in to crossing event out | at most 8 cycles | 8 cycles | testbench `+test=latency`, on RTL and both netlists (sign-off `gatesim`, 24 of 24 runs) |
-| spread throughput at 8 banks | 6 deltas a cycle | 6.552 | testbench `+test=workload` |
-| single hot queue | loses none | 8.000 deltas a cycle, no loss | testbench `+test=hot_queue` |
+| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS +8.8 ps (bank 7 macro read path into `update.s5_bin[4]`, on the typical-only macro view) | sign-off `slack`, `7_eco` |
+| fast and typical corners, setup | | +176.4 ps typical, +264.3 ps fast | sign-off `slack` |
+| hold | 10 ps uncertainty | +5.4 ps slow, +10.3 ps typical, +4.3 ps fast, in both modes | sign-off `slack` |
+| slew and capacitance | Liberty limits | worst data pin 312.2 ps against 320 ps; capacitance 21.3 fF against 23.0 fF | sign-off `electrical` |
+| clock path slew | 60 ps, the kit's limit, in both SDCs | register clock pins 49.6 ps at worst at the typical corner; every tree, gate, register and macro clock pin at or under 60 ps at all three corners in both modes | sign-off `clocks`, `scripts/clock_slew.tcl` |
+| port register spread | 5% of the period from the mean | 33.3 ps (`core_clk`, slow), 2.2 ps (`telemetry_clk`) | sign-off `clocks` |
+| delta in to crossing event out | at most 8 cycles | 8 cycles | see Testbench figures |
+| spread throughput at 8 banks | 6 deltas a cycle | 6.552 | see Testbench figures |
+| single hot queue | loses none | 8.000 deltas a cycle, no loss | see Testbench figures |
 | logical queue banks | 8 to 16 | 8 | testbench `FIGURE banks` |
-| size | about 50,000 instances | 183,411 cells without taps and fillers (far above the estimate, see Size) | flow report `7_eco` |
+| size | about 50,000 instances | 187,529 cells without taps and fillers, 145,144 logic cells by sign-off's count (at most 150,000), see Size | `runs/cells_by_unit.rst`, sign-off `size` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | 1.42% (9.9 mV), worst rail | sign-off `ir` |
-| power | | 52.0 mW, of which the 24 macros 28.8 mW by the specification's 1.2 mW each | sign-off `power` |
-| SLVT share | at most 28% of cells | 0.7% (1,362 of 185,248 cells) | `scripts/slvt_share.tcl` on `7_eco` |
-| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation, 1.42 m of wire on M2 to M7 | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
+| static IR drop | at most 3% per rail | 1.42% (9.9 mV) on VDD, 1.06% on VSS | sign-off `ir` |
+| power | | 52.1 mW at the typical corner on the workload run, of which the 24 macros 28.8 mW by the specification's 1.2 mW each | sign-off `power` |
+| SLVT share | at most 28% of cells | 0.7% (1,402 of 187,505 cells) | `scripts/slvt_share.tcl` on `7_eco` |
+| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation, 1.43 m of wire on M2 to M7 | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
 | RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
 | mutants | | 29 of 30 (all) and 18 of 20 (control) caught; the three left change no output | sign-off `mutants` |
 | starting utilization | 52% over the core less the keep-out | 52.5% | floorplan report `2_2_floorplan` |
 | outline | locked: at most 54,510 um2, 1.49 to 1.51 | 285.93 x 190.62 um (54,504 um2, 1.500:1), frozen at RTL freeze | `scripts/check_floorplan.tcl` |
 | keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it; open on M1 to M5 in the abstract | `scripts/keepout_layers.tcl`, `scripts/check_abstract.tcl` |
-| hand-off models | | agree with the flat layout within 3 ps on 380 ports at each corner | `scripts/model_agreement.tcl` |
+| hand-off models | | agree with the flat layout within 3 ps on 380 ports at each corner; equal to the committed `views/` | `scripts/model_agreement.tcl`, sign-off `rebuilt` |
+
+The project's own checks (`make checks check-views`) pass on this layout: macro release, SLVT share, keep-out,
+bank read slack (worst 8.8 ps, bank 7 macro 0), the scan shift through 24 chains, reset outputs, clock slew at
+three corners in both modes, the abstract and the model agreement.
+
+## Testbench figures
+
+The same bench runs on the RTL in sign-off's `bench` check and on the synthesized and final netlists in its
+`gatesim` check, each netlist test with all-ones power-up and three random seeds. All figures below come from
+the first sign-off run on the `7_eco` above.
+
+| figure | RTL | synthesized netlist, 4 runs | final netlist, 4 runs |
+|---|---|---|---|
+| `event_latency_cycles` (`+test=latency`) | 8 | 8 in each | 8 in each |
+| `spread_deltas_per_cycle` (`+test=workload`) | 6.552 | 6.552 in each | 6.552 in each |
+| `hot_queue_deltas_per_cycle` (`+test=hot_queue`) | 8.000 | 8.000 in each | 8.000 in each |
+
+Up to commit `f3a76d7` the all-ones netlist runs gave 6.502 for the spread. The bench's clocks had no initial
+value, so a clock that power-up randomization set high fell at time 0, stepped the bench once more and drew
+another traffic sample. The clocks now start low.
 
 ## RTL freeze
 
@@ -68,40 +89,39 @@ induction.
 ## Size
 
 The first synthesis gave 209,334 cells at 16 banks and 117,283 at 8, so `BANKS` is 8, the nearer to the
-planned 50,000 (`runs/first_synthesis.rst`). The routed design has about 180,000 cells without taps and
-fillers, more than three times the estimate. `runs/cells_by_unit.rst` (made by `make cells-table`, here from
-the `a347ea2` clean run) counts them by unit: the eight staging queues hold 88,777 of the 159,855 synthesized
-cells and 89,906 of the 179,414 final ones, the histogram switch 10,189 and 12,445. The staging groups are
-wide because the specification keeps every enqueue length of a merged update, so that each enqueue is binned
-at its own depth. Of the final cells, 18,690 are the scan flops that replace plain ones, 15,515 repair buffers
-and 18,165 hold buffers and delay cells, and scan removed 17,780 synthesis buffers. Neither padding nor cutting
-of the function was done to move this figure.
+planned 50,000 (`runs/first_synthesis.rst`). The routed design has 187,529 cells without taps and fillers,
+more than three times the estimate. `runs/cells_by_unit.rst` (made by `make cells-table` from this layout)
+counts them by unit: the eight staging queues hold 91,573 of the 162,943 synthesized cells and 93,146 of the
+final ones, the histogram switch 10,177 and 12,978. The staging groups are wide because the specification keeps
+every enqueue length of a merged update, so that each enqueue is binned at its own depth. Of the final cells,
+18,690 are the scan flops that replace plain ones, 15,788 repair buffers and 20,859 hold buffers and delay
+cells, and scan removed 17,775 synthesis buffers. Neither padding nor cutting of the function was done to move
+this figure.
 
 ## Open items
 
-- Setup at the slow corner: -7.0 ps on 2 endpoints, `delta_queue[4]` into `grant.row_rank[5]`. The flow read
-  +2.6 ps there: the reference register of the port budgets, picked nearest the mean arrival, was a different
-  one in the flow's session than in sign-off's, 9.6 ps apart in late arrival (`runs/timing_correlation.rst`).
-  The input paths need 20 ps of setup in the ECO, or a reference taken on the late side.
-- Hold: -20.7 ps at the fast corner on one scan input, `profile_table_0.g_profile[12].stored_low[18]/SI`, whose
-  clock gate branch arrives 38 ps after the launching register. The ECO's repair had it met before its routing.
-  A last scripted ECO on the routed database (a delay cell at this pin, a buffer on the slow data pin, and more
-  setup on the two input paths) is the next step.
-- Electrical: one data pin at 326.7 ps against the 320 ps slew limit at the slow corner, in bank 7's staging.
-- Clock slew: sign-off's `clocks` check finds 32 register clock pins over 60 ps at the typical corner (worst
-  70.5 ps, histogram banks 0 and 6), and our own script 50 pins at the slow corner, worst 77.3 ps at the root
-  buffer's input, which the port buffer at the pin drives over a long wire. The a347ea2 layout had 142 pins over
-  by our script, worst 102.0 ps. The leaf nets around the histogram macros route longer than the placement
-  estimate that the tree stage splits by.
-- The ECO route stopped twice on pins without an access point (DRT-1231) and went through at the third attempt,
-  with the nets of the cells within 2 um of each such pin rerouted; the stage took almost two hours, more than
-  a full reroute (`runs/backend_fixed_rtl.rst`).
-- The layout was not built by one `make signoff` from a clean checkout but stage by stage in one checkout, with
-  the ECO's routing retried by hand after two script faults that the retry commits fix.
-- Port registers of `core_clk` lie from -23.3 to +10.2 ps of the registers' mean arrival at the slow corner on
-  `7_eco` (`scripts/port_clocks.tcl`, `doc/integration.rst`); the tree stage's tap search moved none of them.
-- Hold repair after the tree inserts 14,111 buffers and 1,309 delay cells, twice the last layout's, since it
-  keeps 50 ps of setup on every path that it delays.
+- Sign-off verdict: the first whole run on the three-round `7_eco` failed only on pending rows with nothing left
+  to fail. The second whole run, without them, had not ended at this commit.
+- Clean checkout and release: the layout was built stage by stage in one checkout, the first ECO round with the
+  scripts of commit `a5f337d` and the later rounds with those of `4d7d727` and `8cd82de`. A `make signoff` from a
+  clean checkout now runs the first round with the constraints read after the parasitics, so its result will
+  differ from this one. At 8 threads the flow takes about seven hours to `7_eco` (three ECO rounds of 66 to 98
+  minutes each with their routing retries) and sign-off about two more, which is longer than one working
+  session; the release run has not been made. Since sign-off compares the committed views with the built ones,
+  the release build's views must be committed before its sign-off run.
+- ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
+  costing 25 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
+  has always gone through by the third attempt (`runs/backend_fixed_rtl.rst`).
+- The second ECO round times its new clock tree nets on estimates, and its routing left fast hold at -11.2 ps;
+  the third round repaired it on the extracted tree. A tree built to the limit at the clock tree stage would
+  need no tree change after routing.
+- Worst setup at the slow corner (+8.8 ps) and the worst bank read path rest on the macros' typical-only view
+  with a 10% derate, so they are estimates.
+- Port registers of `core_clk` lie from -32.0 to +3.1 ps of the registers' mean arrival at the slow corner
+  (`scripts/port_clocks.tcl`, `doc/integration.rst`), within sign-off's 62.5 ps; the tree stage's tap search
+  moved none of them.
+- Hold repair after the tree inserts 14,111 buffers and 1,309 delay cells, since it keeps 50 ps of setup on
+  every path that it delays, and the ECO rounds add 5,403 hold buffers and 36 delay cells more.
 - Size: the design is more than three times the planned 50,000 instances (see Size).
 - Scan stitching leaves the old constant net named `scan_out[0]` in `3_2_stitch`; placement removes it, and the
   final netlist traces clean.
@@ -113,10 +133,8 @@ of the function was done to move this figure.
   prescaler inverted (the count steps by 0x81 and wraps at the same cycles), an extra read select of bank 6's
   first macro (its output is never selected before a proper read reloads it), and the reset value of
   `first_valid` in histogram bank 3 (the initialization pass writes the same row a cycle later). They stay listed.
-- The hand-off views in `views/` come from this layout, which is not signed off; sign-off compares them with the
-  built ones from the next run on (`[[rebuilt]]`). The models give the late clock-to-output for hold too, which
-  reads output hold 6 to 38 ps better than the flat layout (`doc/integration.rst`).
-- Release 1.0 has not been made: it needs a `make signoff` from a clean checkout with `--release`.
+- The models give the late clock-to-output for hold too, which reads output hold 6 to 38 ps better than the
+  flat layout (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -128,7 +146,7 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
-| `make signoff` | the whole flow from an empty build folder to GDS, the ECO stage and views, a whole sign-off run that records `runs/signoff.csv`, and the project's own checks (about 6 hours on 8 threads) |
+| `make signoff` | the whole flow from an empty build folder to GDS, the three ECO rounds and views, a whole sign-off run that records `runs/signoff.csv`, and the project's own checks (about nine hours on 8 threads) |
 | `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
 | `make cells-table memory-tables pin-table` | the generated tables in `runs/` and `doc/` from the build |
 | `make -f formal/formal.mk formal-split` | the unbounded staging-merge proof, 13 tasks |
