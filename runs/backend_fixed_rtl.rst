@@ -187,7 +187,13 @@ Sign-off of the third round
     frozen, antenna, levels, faults, record
 
 Every item of the three failed checks passed; each failed only on its pending row, which had nothing left to
-fail (``nothing fails under the pending row ...: remove the row``). The rows were removed after the run.
+fail (``nothing fails under the pending row ...: remove the row``). The rows were removed after the run, and a
+second whole run, ``signoff run signoff/occupancy_monitor.toml --record -j 8 --out build/signoff/rerun`` on
+commit ``d0343c6`` with the pending list emptied as in ``e9abd26``, gave::
+
+    SIGNOFF PASS occupancy_monitor: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with the same figures as the first run.
 
 =============================  ===========================================================================
 check                          result

@@ -16,15 +16,20 @@ edge.
 
 ## Status
 
-The design is **not signed off yet**. The fixed RTL (commit `0387330`) was taken through every stage on the
-frozen outline with `make` on 8 threads, stage by stage in one checkout rather than by one `make signoff` from a
-clean checkout, to the routed and extracted `7_eco` of the three-round ECO (commit `8cd82de`,
-`runs/backend_fixed_rtl.rst`). A whole `signoff run --record` in both modes ran on it at commit `d0343c6` and
-gave SIGNOFF FAIL with 26 checks passed. Every item of slack, electrical and clocks passed. Those three checks
-failed only on their pending rows, which had nothing left to fail and had to be removed. The rows are now
-removed, and a second whole run started at the same layout; its verdict is not in this commit. The release run
-from a clean checkout has not been made. The figures below come from the first run on that layout
-(`runs/signoff.csv`) unless another source is named.
+The layout gives **SIGNOFF PASS**, but it was not built from a clean checkout and release 1.0 has not been
+made. The fixed RTL (commit `0387330`) was taken through every stage on the frozen outline with `make` on
+8 threads. It ran stage by stage in one checkout, not as one `make signoff` from a clean checkout, to the routed
+and extracted `7_eco` of the three-round ECO (commit `8cd82de`, `runs/backend_fixed_rtl.rst`).
+
+Two whole sign-off runs ran on this layout:
+
+| run | commit | verdict |
+|---|---|---|
+| `signoff run --record` in both modes | `d0343c6` | SIGNOFF FAIL, 26 checks passed. Every item of slack, electrical and clocks passed; those three checks failed only on pending rows with nothing left to fail. |
+| second whole run, pending rows removed (`--record`, `-j 8`) | `d0343c6` with `signoff/pending` emptied, as committed in `e9abd26` | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, levels, faults and record not applicable) |
+
+`runs/signoff.csv` holds the second run's figures, which equal the first run's. The figures below come from
+these runs unless another source is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -100,8 +105,6 @@ this figure.
 
 ## Open items
 
-- Sign-off verdict: the first whole run on the three-round `7_eco` failed only on pending rows with nothing left
-  to fail. The second whole run, without them, had not ended at this commit.
 - Clean checkout and release: the layout was built stage by stage in one checkout, the first ECO round with the
   scripts of commit `a5f337d` and the later rounds with those of `4d7d727` and `8cd82de`. A `make signoff` from a
   clean checkout now runs the first round with the constraints read after the parasitics, so its result will
