@@ -112,13 +112,33 @@ test-checks: $(BUILD)/7_eco.gds
 	tests/checks/run.sh
 
 # Every stage from a clean build, then the sign-off command whole, recording its figures in runs/signoff.csv, and
-# the project's checks. The checks run even after a failed sign-off, so that one run shows every miss; the
-# target fails if any of them failed.
+# the project's checks
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) eco views macro-views
+	$(MAKE) signoff-run
+
+# Sign-off of the build as it stands and the project's checks. The checks run even after a failed sign-off, so
+# that one run shows every miss; the target fails if any of them failed.
+signoff-run:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) check-views || status=1; \
+	exit $$status
+
+# Release sign-off of the build as it stands, with the release bars, and its record in runs/. The release bars
+# compare the figures with runs/signoff.csv and the committed views with the built ones, so a signoff-run of the
+# same build and its views are committed first.
+RELEASE_OUT    := build/signoff/release
+RELEASE_RECORD ?= runs/release.rst
+RELEASE_RUN    ?= the build in $(BUILD)
+.PHONY: signoff-run release
+release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) || status=1; \
+	python3 scripts/release_record.py --report $(RELEASE_OUT)/report.json --views $(VIEWS) \
+	  --commit $$(git rev-parse --short HEAD) --run "$(RELEASE_RUN)" --out $(RELEASE_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

@@ -59,5 +59,37 @@ expect_line model_faults "config_in_data\[5\] setup: no arc in the model"
 expect_line model_faults "the model lacks clock telemetry_clk"
 expect_failure model_missing "cannot read" sh scripts/model_agreement.sh "$missing" "$cases/model_missing" typical
 
+# Release record, on reports made up here: one from a run without the release bars, one without a figure, and a
+# good one against a views folder that does not exist
+reports=$cases/release_reports
+mkdir -p "$reports"
+python3 - "$reports" <<'PYTHON'
+import json, pathlib, sys
+sys.path.insert(0, "scripts")
+import release_record
+folder = pathlib.Path(sys.argv[1])
+figures = {key: 1.0 for key, *_ in release_record.FIGURES}
+good = {"version": "test", "top": "occupancy_monitor", "verdict": "PASS", "release": True, "not_run": [],
+        "checks": {"slack": {"status": "pass"}}, "figures": figures, "inputs": {}}
+(folder / "good.json").write_text(json.dumps(good))
+(folder / "not_release.json").write_text(json.dumps(dict(good, release=False)))
+del figures["power_mw"]
+(folder / "no_figure.json").write_text(json.dumps(dict(good, figures=figures)))
+PYTHON
+record() {
+    python3 scripts/release_record.py --report "$1" --views "$2" --commit test --run "a test" --out "$reports/record.rst"
+}
+expect_failure release_not_release "is not from a run with the release bars" record "$reports/not_release.json" "$views"
+expect_failure release_no_figure "has no figure power_mw" record "$reports/no_figure.json" "$views"
+expect_failure release_no_views "no view" record "$reports/good.json" "$missing"
+expect_failure release_missing "cannot read" record "$missing.json" "$views"
+if record "$reports/good.json" "$views" > "$cases/release_good.log" 2>&1; then
+    echo "PASS release_good: recorded"
+    passed=$((passed + 1))
+else
+    echo "FAIL release_good: $(tail -n 1 "$cases/release_good.log")"
+    failed=$((failed + 1))
+fi
+
 echo "view check cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -150,6 +150,8 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
 | `make signoff` | the whole flow from an empty build folder to GDS, the three ECO rounds and views, a whole sign-off run that records `runs/signoff.csv`, and the project's own checks (about nine hours on 8 threads) |
+| `make signoff-run` | the sign-off run with `--record` and the project's checks on the build as it stands |
+| `make release` | the sign-off run with the release bars on the build as it stands, its record in `runs/release.rst` (`scripts/release_record.py`: verdict, figures, view checksums) and the project's checks; the record run and the build's views must be committed first |
 | `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
 | `make cells-table memory-tables pin-table` | the generated tables in `runs/` and `doc/` from the build |
 | `make -f formal/formal.mk formal-split` | the unbounded staging-merge proof, 13 tasks |
