@@ -3,7 +3,7 @@
 FORMAL_BUILD := build/formal
 FORMAL_SBY   := sby -f -j 1
 
-.PHONY: formal formal-z3 formal-deep formal-split formal-broken
+.PHONY: formal formal-z3 formal-deep formal-split formal-broken formal-mutants
 
 # Staging merges and bank read-modify-write
 formal:
@@ -58,3 +58,48 @@ formal-broken:
 	cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_broken_prove staging_merge.sby broken_prove
 	cd formal/staging_merge && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/staging_merge_broken_split staging_merge.sby broken_split
 	cd formal/bank_rmw && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/bank_rmw_broken bank_rmw.sby broken
+
+# Surviving mutants of the sign-off run, each against the original in a miter,
+# with one control copy per miter that must fail. The copies are made here
+# from rtl/. Each sed renames the module, and each copy is compared with one
+# that is only renamed, so a sed that no longer matches stops the target. Bit 6
+# of the prescaler is no control, because it is equivalent as well.
+MUTANTS := $(FORMAL_BUILD)/mutants
+MUTANT_TASKS := sweep sweep_bit6 sweep_control memory memory_control histogram histogram_outputs histogram_control
+
+formal-mutants:
+	mkdir -p $(MUTANTS)
+	sed 's/^module sweep_engine #(/module sweep_engine_mutant #(/' rtl/sweep_engine.sv > $(MUTANTS)/sweep_engine_renamed.sv
+	for bit in 7 6 0; do \
+	  sed -e 's/^module sweep_engine #(/module sweep_engine_mutant #(/' \
+	      -e "s/timer_prescale \([+=]\)/(timer_prescale ^ 8'd$$((1 << bit))) \1/" \
+	      rtl/sweep_engine.sv > $(MUTANTS)/sweep_engine_bit$$bit.sv || exit 1; \
+	  ! cmp -s $(MUTANTS)/sweep_engine_renamed.sv $(MUTANTS)/sweep_engine_bit$$bit.sv || exit 1; \
+	  test "$$(diff $(MUTANTS)/sweep_engine_renamed.sv $(MUTANTS)/sweep_engine_bit$$bit.sv | grep -c '^>')" = 2 || exit 1; \
+	done
+	sed 's/^module queue_memory #(/module queue_memory_mutant #(/' rtl/queue_memory.sv > $(MUTANTS)/queue_memory_renamed.sv
+	sed -e 's/^module queue_memory #(/module queue_memory_mutant #(/' \
+	    -e 's/macro_read = read_enable & (\(.*\));$$/macro_read = read_enable \& ((index == 0) | (\1));/' \
+	    rtl/queue_memory.sv > $(MUTANTS)/queue_memory_macro0_read.sv
+	sed -e 's/^module queue_memory #(/module queue_memory_mutant #(/' \
+	    -e 's/macro_read = read_enable & (\(.*\));$$/macro_read = (read_enable | (index == 0)) \& (\1);/' \
+	    rtl/queue_memory.sv > $(MUTANTS)/queue_memory_macro0_idle.sv
+	! cmp -s $(MUTANTS)/queue_memory_renamed.sv $(MUTANTS)/queue_memory_macro0_read.sv
+	test "$$(diff $(MUTANTS)/queue_memory_renamed.sv $(MUTANTS)/queue_memory_macro0_read.sv | grep -c '^>')" = 1
+	! cmp -s $(MUTANTS)/queue_memory_renamed.sv $(MUTANTS)/queue_memory_macro0_idle.sv
+	test "$$(diff $(MUTANTS)/queue_memory_renamed.sv $(MUTANTS)/queue_memory_macro0_idle.sv | grep -c '^>')" = 1
+	sed 's/^module histogram_bank #(/module histogram_bank_mutant #(/' rtl/histogram_bank.sv > $(MUTANTS)/histogram_bank_renamed.sv
+	sed -e 's/^module histogram_bank #(/module histogram_bank_mutant #(/' \
+	    -e "s/first_valid <= 1'b0;/first_valid <= 1'b1;/" \
+	    rtl/histogram_bank.sv > $(MUTANTS)/histogram_bank_first_valid.sv
+	sed -e 's/^module histogram_bank #(/module histogram_bank_mutant #(/' \
+	    -e 's/first_clear <= init_active | take_sweep;/first_clear <= take_sweep;/' \
+	    rtl/histogram_bank.sv > $(MUTANTS)/histogram_bank_init_clear.sv
+	! cmp -s $(MUTANTS)/histogram_bank_renamed.sv $(MUTANTS)/histogram_bank_first_valid.sv
+	test "$$(diff $(MUTANTS)/histogram_bank_renamed.sv $(MUTANTS)/histogram_bank_first_valid.sv | grep -c '^>')" = 1
+	! cmp -s $(MUTANTS)/histogram_bank_renamed.sv $(MUTANTS)/histogram_bank_init_clear.sv
+	test "$$(diff $(MUTANTS)/histogram_bank_renamed.sv $(MUTANTS)/histogram_bank_init_clear.sv | grep -c '^>')" = 1
+	for task in $(MUTANT_TASKS); do \
+	  (cd formal/mutants && $(FORMAL_SBY) -d ../../$(FORMAL_BUILD)/mutants_$$task mutants.sby $$task) \
+	    || exit 1; \
+	done

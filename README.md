@@ -132,10 +132,14 @@ this figure.
   they held one cycle earlier, so only all 13 together make the proof (`formal/README.rst`). The proof's limits
   stay: records below 112, 1-bit lengths, two tracked queues. The bank proof's bounded check reached its full
   depth of 16 in 575 s only with a raised time-out; its task keeps 600 s.
-- Three mutants survive the bench, and none of them changes an output for any input: bit 7 of the sweep timer's
-  prescaler inverted (the count steps by 0x81 and wraps at the same cycles), an extra read select of bank 6's
-  first macro (its output is never selected before a proper read reloads it), and the reset value of
-  `first_valid` in histogram bank 3 (the initialization pass writes the same row a cycle later). They stay listed.
+- Three mutants survive the bench: bit 7 of the sweep timer's prescaler inverted, an extra read select of bank
+  6's first macro, and the reset value of `first_valid` in histogram bank 3. Miter proofs by k-induction
+  (`make -f formal/formal.mk formal-mutants`, 4.6 minutes, each with a control copy that fails as it must) show
+  the first two equivalent to the RTL. The third changes `sweep_result_data` of the histogram bank in the fourth
+  cycle after a reset, while its valid is low, and is equivalent on every other output. The sweep engine ANDs
+  that word with its valid, so the block's outputs do not see it, but this masking is read from the RTL and is
+  not proved. No bench run can catch the first two. The three stay listed (`formal/README.rst`, Surviving
+  mutants).
 - The models give the late clock-to-output for hold too, which reads output hold 6 to 38 ps better than the
   flat layout (`doc/integration.rst`).
 
@@ -155,5 +159,6 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
 | `make cells-table memory-tables pin-table` | the generated tables in `runs/` and `doc/` from the build |
 | `make -f formal/formal.mk formal-split` | the unbounded staging-merge proof, 13 tasks |
+| `make -f formal/formal.mk formal-mutants` | the equivalence proofs of the three surviving mutants and their controls |
 
 `build/` is best a link to a folder outside the checkout.
