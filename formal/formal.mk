@@ -63,9 +63,11 @@ formal-broken:
 # with one control copy per miter that must fail. The copies are made here
 # from rtl/. Each sed renames the module, and each copy is compared with one
 # that is only renamed, so a sed that no longer matches stops the target. Bit 6
-# of the prescaler is no control, because it is equivalent as well.
+# of the prescaler is no control, because it is equivalent as well. The masking
+# tasks compare two unchanged sweep engines and need no copy.
 MUTANTS := $(FORMAL_BUILD)/mutants
-MUTANT_TASKS := sweep sweep_bit6 sweep_control memory memory_control histogram histogram_outputs histogram_control
+MUTANT_TASKS := sweep sweep_bit6 sweep_control memory memory_control histogram histogram_outputs histogram_control \
+                sweep_masking sweep_masking_control
 
 formal-mutants:
 	mkdir -p $(MUTANTS)

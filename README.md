@@ -134,12 +134,12 @@ this figure.
   depth of 16 in 575 s only with a raised time-out; its task keeps 600 s.
 - Three mutants survive the bench: bit 7 of the sweep timer's prescaler inverted, an extra read select of bank
   6's first macro, and the reset value of `first_valid` in histogram bank 3. Miter proofs by k-induction
-  (`make -f formal/formal.mk formal-mutants`, 4.6 minutes, each with a control copy that fails as it must) show
-  the first two equivalent to the RTL. The third changes `sweep_result_data` of the histogram bank in the fourth
-  cycle after a reset, while its valid is low, and is equivalent on every other output. The sweep engine ANDs
-  that word with its valid, so the block's outputs do not see it, but this masking is read from the RTL and is
-  not proved. No bench run can catch the first two. The three stay listed (`formal/README.rst`, Surviving
-  mutants).
+  (`make -f formal/formal.mk formal-mutants`, 4.5 minutes, each with a control copy that fails as it must) show
+  the first two equivalent to the RTL. The third changes the histogram bank's `sweep_result_data` in the fourth
+  cycle after a reset, while its valid is low, and a second miter proves that the sweep engine, its only reader,
+  masks the word while its valid is low. The two proofs compose, by an argument made by hand, to equal outputs
+  at the block's functional ports; a scan unload after a core reset still shows the word. No bench run can
+  catch the first two. The three stay listed (`formal/README.rst`, Surviving mutants).
 - The models give the late clock-to-output for hold too, which reads output hold 6 to 38 ps better than the
   flat layout (`doc/integration.rst`).
 
