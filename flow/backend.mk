@@ -29,10 +29,11 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py 
                       $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
-# Timing ECO on the routed database, in three rounds, each a repair and legalization followed by routing of the
+# Timing ECO on the routed database, in four rounds, each a repair and legalization followed by routing of the
 # touched nets only. The first round repairs the finish stage. The second repairs the routed and extracted first
 # round and mends the clock tree nets that routing took over the slew limit. Its repair times the new tree nets on
-# estimates, so the third round repairs again on the extracted tree, where it only makes tree drivers stronger.
+# estimates, so the third round repairs again on the extracted tree, and the fourth repairs what the routing of
+# the third cost.
 CTS_COMMON := flow/clock_procs.tcl
 ECO_ROUTE  := flow/eco_route.tcl flow/eco_route.sh
 eco: $(BUILD)/7_eco.gds
@@ -54,8 +55,19 @@ $(BUILD)/7_2_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_2_eco 0 "$(OPENROAD)"
 
-$(BUILD)/7_eco_repaired.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=7_2_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+# The third round repairs again on the extracted tree, where it only makes tree drivers stronger.
+$(BUILD)/7_3_eco_repaired.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
+	ECO_FROM=7_2_eco ECO_TO=7_3_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	  ECO_CLOCK_SLEW_PS=0 \
+	  $(OPENROAD) -log $(BUILD)/logs/7_3_eco.log flow/eco.tcl
+
+$(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
+	sh flow/eco_route.sh $(BUILD) 7_3_eco 0 "$(OPENROAD)"
+
+# The fourth round repairs what the routing of the third round's changes cost, which on the clean build left one
+# input port's hold path at -4.5 ps at the slow corner.
+$(BUILD)/7_eco_repaired.odb: $(BUILD)/7_3_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
+	ECO_FROM=7_3_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
 	  ECO_CLOCK_SLEW_PS=0 \
 	  $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
