@@ -33,6 +33,7 @@ Records:
 - ``timing_correlation.rst``: why the flow read setup 11.5 ps better than sign-off, and the fix
 - ``backend_fixed_rtl.rst``: the first layout of the fixed RTL, its clock tree and its ECO
 - ``cells_by_unit.rst``: cells and area by unit, generated
+- ``release_build.rst``: the release build from a clean checkout, its hold miss after the third ECO round and the fourth round
 
 - ``backend_first_pass.rst``: clock trees, routing, GDS and the whole sign-off run of the 8-bank design
 - ``backend_second_pass.rst``: power grid, macro power views, tree and repair margins, and the IR drop they gave

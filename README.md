@@ -21,7 +21,14 @@ made. The fixed RTL (commit `0387330`) was taken through every stage on the froz
 8 threads. It ran stage by stage in one checkout, not as one `make signoff` from a clean checkout, to the routed
 and extracted `7_eco` of the three-round ECO (commit `8cd82de`, `runs/backend_fixed_rtl.rst`).
 
-Two whole sign-off runs ran on this layout:
+A release build from a clean checkout of commit `6c41ee0` (`runs/release_build.rst`) repeated every stage
+exactly up to routing and then ran the three ECO rounds with the present scripts in 5 hours 7 minutes. Its third
+round routed to one hold miss of -4.5 ps at the slow corner, on the input port path `delta_valid[7]` to
+`row_buffer.spare_member[63]`, so the flow now has a fourth ECO round (commit `c2ac8c8`). That round, the views
+and the release's sign-off runs had not finished when this README was written. The figures below are those of
+the staged layout.
+
+Two whole sign-off runs ran on the staged layout:
 
 | run | commit | verdict |
 |---|---|---|
@@ -50,7 +57,7 @@ these runs unless another source is named.
 | SLVT share | at most 28% of cells | 0.7% (1,402 of 187,505 cells) | `scripts/slvt_share.tcl` on `7_eco` |
 | routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation, 1.43 m of wire on M2 to M7 | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
 | RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
-| mutants | | 29 of 30 (all) and 18 of 20 (control) caught; the three left change no output | sign-off `mutants` |
+| mutants | | 29 of 30 (all) and 18 of 20 (control) caught; of the three left, two are proved equivalent and the third gives equal outputs at the functional ports (see Open items) | sign-off `mutants`, `make -f formal/formal.mk formal-mutants` |
 | starting utilization | 52% over the core less the keep-out | 52.5% | floorplan report `2_2_floorplan` |
 | outline | locked: at most 54,510 um2, 1.49 to 1.51 | 285.93 x 190.62 um (54,504 um2, 1.500:1), frozen at RTL freeze | `scripts/check_floorplan.tcl` |
 | keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it; open on M1 to M5 in the abstract | `scripts/keepout_layers.tcl`, `scripts/check_abstract.tcl` |
@@ -105,16 +112,20 @@ this figure.
 
 ## Open items
 
-- Clean checkout and release: the layout was built stage by stage in one checkout, the first ECO round with the
-  scripts of commit `a5f337d` and the later rounds with those of `4d7d727` and `8cd82de`. A `make signoff` from a
-  clean checkout now runs the first round with the constraints read after the parasitics, so its result will
-  differ from this one. At 8 threads the flow takes about seven hours to `7_eco` (three ECO rounds of 66 to 98
-  minutes each with their routing retries) and sign-off about two more, which is longer than one working
-  session; the release run has not been made. Since sign-off compares the committed views with the built ones,
-  the release build's views must be committed before its sign-off run.
+- Release 1.0 has not been made. The staged layout above was built stage by stage in one checkout, its first
+  ECO round with the scripts of commit `a5f337d` and the later rounds with those of `4d7d727` and `8cd82de`. The
+  release build from a clean checkout missed hold by 4.5 ps at the slow corner after the third ECO round, and
+  its fourth round was still running (`runs/release_build.rst`). Sign-off refuses `--release` together with
+  `--record`, so the release takes two whole sign-off runs on the same build after its views are committed:
+  `make signoff-run`, which records `runs/signoff.csv`, and then `make release`, which compares with it and writes
+  `runs/release.rst`. Each whole run took about 1.6 hours, and neither can share the machine with a detailed route,
+  since sign-off took 15 GB and a route 28 GB of the 47 GB.
+- Every ECO round ends its repair with hold near zero at the slow corner (1.3, 0.8 and 0.0 ps on the release
+  build) rather than at its 10 ps margin, and its routing then costs 5 to 20 ps. The cause has not been shown.
 - ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
-  costing 25 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
-  has always gone through by the third attempt (`runs/backend_fixed_rtl.rst`).
+  costing 7 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
+  has always gone through by the third attempt. The release build stopped on the same pins as the staged build
+  in each round (`runs/release_build.rst`), so the fault follows those cells' placement and repair.
 - The second ECO round times its new clock tree nets on estimates, and its routing left fast hold at -11.2 ps;
   the third round repaired it on the extracted tree. A tree built to the limit at the clock tree stage would
   need no tree change after routing.
@@ -153,7 +164,7 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
-| `make signoff` | the whole flow from an empty build folder to GDS, the three ECO rounds and views, a whole sign-off run that records `runs/signoff.csv`, and the project's own checks (about nine hours on 8 threads) |
+| `make signoff` | the whole flow from an empty build folder to GDS, the four ECO rounds and views, then `make signoff-run` (about eight hours on 8 threads) |
 | `make signoff-run` | the sign-off run with `--record` and the project's checks on the build as it stands |
 | `make release` | the sign-off run with the release bars on the build as it stands, its record in `runs/release.rst` (`scripts/release_record.py`: verdict, figures, view checksums) and the project's checks; the record run and the build's views must be committed first |
 | `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
