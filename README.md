@@ -121,7 +121,7 @@ this figure.
   `runs/release.rst`. Each whole run took about 1.6 hours, and neither can share the machine with a detailed route,
   since sign-off took 15 GB and a route 28 GB of the 47 GB. A `--release` run on the staged layout was stopped
   for that reason after 55 minutes, with 21 checks passed under the release bars and none failed; clocks,
-  record, IR, routing and the constraint checks had not run.
+  record, IR, routing, macros, goals and the constraint checks had not run.
 - Every ECO round ends its repair with hold near zero at the slow corner (1.3, 0.8 and 0.0 ps on the release
   build) rather than at its 10 ps margin, and its routing then costs 5 to 20 ps. The cause has not been shown.
 - ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
