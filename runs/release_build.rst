@@ -68,5 +68,19 @@ The fourth round
 
 The fourth round (``7_3_eco`` to ``7_eco``) repairs the routed and extracted third round with the same margins.
 The third round's files were renamed from ``7_eco`` to ``7_3_eco`` in the build rather than made again, since
-the third round's inputs did not change and the flow repeats exactly. The fourth round had not finished when this
-record was written.
+the third round's inputs did not change and the flow repeats exactly.
+
+Its repair found 109 hold endpoints under the margin, inserted 111 hold buffers and put one delay cell on
+``row_buffer.spare_member[63]/D``, which the hold repair cannot reach behind the port net. 237 cells changed and
+the wires of 689 nets were removed. The route went through at its first attempt, and the whole round took 43
+minutes (the views 11 more):
+
+=====================  =========  =========  =========  =========  =======  ===========
+stage                  slow WNS   slow hold  fast WNS   fast hold  cells    area (um2)
+=====================  =========  =========  =========  =========  =======  ===========
+7_eco, repaired        10.5       10.0       270.4      4.0        185,152  25,315.5
+7_eco, extracted       9.0        6.5        265.1      8.4        185,152  25,315.5
+=====================  =========  =========  =========  =========  =======  ===========
+
+This round kept its margin through routing within 3.5 ps, where the third lost 4.5 ps from a repaired 0.0 ps.
+The views of this layout are committed in ``views/``.

@@ -9,14 +9,13 @@ carries 16 of them. The specification and interface are in `doc/`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the GDS of the routed design of the fixed RTL after the last ECO round, `7_eco`
-(`runs/backend_fixed_rtl.rst`), drawn by `flow/layout_image.py`: queue macros in pairs along the north and
-south edges, histogram macros against the east edge, the keep-out in the northeast corner, and the pins by
-edge.
+The picture is the GDS of the release build after its fourth ECO round, `7_eco` (`runs/release_build.rst`),
+drawn by `flow/layout_image.py`: queue macros in pairs along the north and south edges, histogram macros against
+the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-The layout gives **SIGNOFF PASS**, but it was not built from a clean checkout and release 1.0 has not been
+The staged layout gives **SIGNOFF PASS**, but it was not built from a clean checkout and release 1.0 has not been
 made. The fixed RTL (commit `0387330`) was taken through every stage on the frozen outline with `make` on
 8 threads. It ran stage by stage in one checkout, not as one `make signoff` from a clean checkout, to the routed
 and extracted `7_eco` of the three-round ECO (commit `8cd82de`, `runs/backend_fixed_rtl.rst`).
@@ -24,9 +23,11 @@ and extracted `7_eco` of the three-round ECO (commit `8cd82de`, `runs/backend_fi
 A release build from a clean checkout of commit `6c41ee0` (`runs/release_build.rst`) repeated every stage
 exactly up to routing and then ran the three ECO rounds with the present scripts in 5 hours 7 minutes. Its third
 round routed to one hold miss of -4.5 ps at the slow corner, on the input port path `delta_valid[7]` to
-`row_buffer.spare_member[63]`, so the flow now has a fourth ECO round (commit `c2ac8c8`). That round, the views
-and the release's sign-off runs had not finished when this README was written. The figures below are those of
-the staged layout.
+`row_buffer.spare_member[63]`, so the flow now has a fourth ECO round (commit `c2ac8c8`). That round
+routed clean at its first attempt in 43 minutes and gave, by the flow's timing, setup +9.0 ps and hold +6.5 ps
+at the slow corner, and hold +8.4 ps at the fast corner. The committed views (`views/`) and the picture above
+are this build's. Its sign-off runs had not finished when this README was written. The figures below are those
+of the staged layout.
 
 Two whole sign-off runs ran on the staged layout:
 
