@@ -28,19 +28,19 @@ During scan shift both resets must be held high, because the reset synchronizers
 The clocks reach the registers through the block's own trees. The table gives the mean insertion delay at the
 registers, from the clock pin, and how far the registers on port paths lie from that mean, each arrival taken
 midway between early and late. It was measured by ``scripts/port_clocks.tcl`` on the extracted ``7_eco``
-layout of the fixed RTL after the third ECO round (commit ``8cd82de``), one corner a session. The port budgets
-count from the mean, so a top level that balances its clock to the block's pin needs to allow for the insertion
-delay.
+layout of the release build after its fourth ECO round (commit ``ecd566f``, *Release build from a clean
+checkout*), one corner a session. The port budgets count from the mean, so a top level that balances its clock
+to the block's pin needs to allow for the insertion delay.
 
 =================  =======  ==============  ==============================  ===============================
 Clock              Corner   Mean insertion  Input port registers from mean  Output port registers from mean
 =================  =======  ==============  ==============================  ===============================
-``core_clk``       slow     417.1 ps        -32.0 to +3.1 ps (641)          -27.1 to -8.4 ps (67)
-``core_clk``       typical  316.0 ps        -23.6 to +4.2 ps (641)          -22.0 to -4.9 ps (67)
-``core_clk``       fast     258.8 ps        -20.5 to +5.2 ps (641)          -18.9 to -2.5 ps (67)
+``core_clk``       slow     423.3 ps        -32.3 to +1.1 ps (641)          -23.8 to -2.5 ps (67)
+``core_clk``       typical  321.2 ps        -23.5 to +2.7 ps (641)          -18.1 to -0.9 ps (67)
+``core_clk``       fast     263.3 ps        -18.8 to +4.0 ps (641)          -15.2 to +0.6 ps (67)
 ``telemetry_clk``  slow     76.3 ps         -1.2 to +1.1 ps (9)             -1.9 to +2.2 ps (67)
 ``telemetry_clk``  typical  56.6 ps         -1.1 to +1.1 ps (9)             -1.9 to +2.0 ps (67)
-``telemetry_clk``  fast     45.7 ps         -1.1 to +1.1 ps (9)             -2.2 to +1.9 ps (67)
+``telemetry_clk``  fast     45.6 ps         -1.1 to +1.1 ps (9)             -2.2 to +1.9 ps (67)
 =================  =======  ==============  ==============================  ===============================
 
 Port budgets
