@@ -116,15 +116,17 @@ this figure.
 - Release 1.0 has not been made. The staged layout above was built stage by stage in one checkout, its first
   ECO round with the scripts of commit `a5f337d` and the later rounds with those of `4d7d727` and `8cd82de`. The
   release build from a clean checkout missed hold by 4.5 ps at the slow corner after the third ECO round, and
-  its fourth round was still running (`runs/release_build.rst`). Sign-off refuses `--release` together with
+  its fourth round met timing by the flow (`runs/release_build.rst`), but its sign-off runs had not finished
+  when this README was written. Sign-off refuses `--release` together with
   `--record`, so the release takes two whole sign-off runs on the same build after its views are committed:
   `make signoff-run`, which records `runs/signoff.csv`, and then `make release`, which compares with it and writes
   `runs/release.rst`. Each whole run took about 1.6 hours, and neither can share the machine with a detailed route,
   since sign-off took 15 GB and a route 28 GB of the 47 GB. A `--release` run on the staged layout was stopped
   for that reason after 55 minutes, with 21 checks passed under the release bars and none failed; clocks,
   record, IR, routing, macros, goals and the constraint checks had not run.
-- Every ECO round ends its repair with hold near zero at the slow corner (1.3, 0.8 and 0.0 ps on the release
-  build) rather than at its 10 ps margin, and its routing then costs 5 to 20 ps. The cause has not been shown.
+- The first three ECO rounds end their repair with hold near zero at the slow corner (1.3, 0.8 and 0.0 ps on
+  the release build) rather than at their 10 ps margin, and their routing then costs 5 to 20 ps. The fourth
+  reached its margin (10.0 ps) and kept 6.5 ps. The cause has not been shown.
 - ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
   costing 7 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
   has always gone through by the third attempt. The release build stopped on the same pins as the staged build
