@@ -26,8 +26,12 @@ round routed to one hold miss of -4.5 ps at the slow corner, on the input port p
 `row_buffer.spare_member[63]`, so the flow now has a fourth ECO round (commit `c2ac8c8`). That round
 routed clean at its first attempt in 43 minutes and gave, by the flow's timing, setup +9.0 ps and hold +6.5 ps
 at the slow corner, and hold +8.4 ps at the fast corner. The committed views (`views/`) and the picture above
-are this build's. Its sign-off runs had not finished when this README was written. The figures below are those
-of the staged layout.
+are this build's. Its record run, `signoff run --record -j 13` at commit `ecd566f` in the build's own clean
+checkout, gave **SIGNOFF PASS** with 29 checks passed (frozen, antenna, levels, faults and record not
+applicable) in 85 minutes: setup +9.0 / +179.0 / +267.5 ps and hold +6.5 / +10.8 / +6.4 ps at the slow, typical
+and fast corners, register clock pins at most 49.3 ps, port skew 32.6 ps, IR drop 1.42%, power 52.1 mW, 186,989
+placed cells. `runs/signoff.csv` holds this run's figures. The release run with the release bars (`make
+release`) has not been made. The table below still gives the staged layout's figures.
 
 Two whole sign-off runs ran on the staged layout:
 
