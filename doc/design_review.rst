@@ -107,7 +107,8 @@ until it does.
        sign-off's run of commit ``d0343c6`` (the run failed only on stale pending rows): at the slow corner the
        row pick registers keep +261.0 ps of setup, the output registers +381.4 ps and the event outputs
        +444.5 ps, read in a session by hand with sign-off's order of reading; ``+test=latency``
-       (``event_latency_cycles`` 8 on the RTL and both netlists)
+       (``event_latency_cycles`` 8 on the RTL and both netlists). The slack items pass again in the record
+       run of the release build (commit ``ecd566f``); the figures by group above were not read again there.
    * - S1
      - A queue at 10 with its flag set and low mark 4 gets a dequeue of 8 in one row and an enqueue of 8 in
        the next. Merged into one net update it goes from 10 to 10, so the low event at depth 2 is lost and the

@@ -101,7 +101,7 @@ by ``make macro-views``, so that each macro draws the assumed 1.2 mW. Its timing
 view as it is, the macros alone would draw 135 mW.
 
 =======================================  ===========================================
-Figure                                   ``7_eco`` after the third ECO round
+Figure                                   ``7_eco`` of the release build
 =======================================  ===========================================
 total power, typical corner, workload    52.1 mW
 of which the 24 macros                   28.8 mW
@@ -111,8 +111,9 @@ worst static drop, VDD                   1.42% (9.9 mV), at a clock buffer mid-b
 worst static drop, VSS                   1.06% (7.4 mV)
 =======================================  ===========================================
 
-The figures are those of sign-off's ``power`` and ``ir`` checks in the run of commit ``d0343c6``. The drop is
-the block's own, measured from its M9 feed points, and the chip's grid and bumps come on top of it.
+The figures are those of sign-off's ``power`` and ``ir`` checks in the record run of the release build at commit
+``ecd566f``. The drop is the block's own, measured from its M9 feed points, and the chip's grid and bumps come on
+top of it.
 
 Scan
 ----
@@ -142,11 +143,11 @@ Liberty     one model for each corner (slow SS, typical TT, fast FF) in the ``fu
 netlist     the final Verilog netlist with scan (built, not committed)
 SPEF        parasitics of the final routing, one file for each corner from the kit's one set of extraction rules
             (built, not committed)
-SDC         the ``func`` constraints as timed at the slow corner
+SDC         the ``func`` and ``shift`` constraints as timed at the slow corner, one file a mode
 macro map   instance, macro, bank, rows or words, place and orientation of each macro (below)
 ==========  =================================================================================================
 
-Two checks of our own run on the views with ``make check-views``. ``scripts/check_abstract.tcl`` reads the
+Two of the project's own checks run on the views with ``make check-views``. ``scripts/check_abstract.tcl`` reads the
 abstract and checks that the keep-out is open on M1 to M5, that each signal pin lies on its edge and layer, and
 that VDD and VSS have shapes on M8 and M9. ``scripts/model_agreement.tcl`` times one path of each port group
 through each Liberty model and through the flat layout at the same corner and requires them to agree within

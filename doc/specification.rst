@@ -235,7 +235,7 @@ The event FIFO depth follows from the issue rule. An update issued in cycle ``t`
 of ``t + 2``, so three updates are in flight at each issue, and at two events each they need six free entries.
 At the issue the FIFO can also still hold the events pushed at the end of the cycle before, and the pick
 removes at most one of them by the end of the current cycle. One such event makes seven entries the least for
-one issue a cycle. We build eight, so that a high-then-low update, whose second event waits a cycle
+one issue a cycle. The FIFO has eight, so that a high-then-low update, whose second event waits a cycle
 longer, does not stall the next issue, and the pointers are plain 3-bit counters.
 
 The histogram request FIFO is counted by the bank from its own pushes and the returned ``hreq_pop`` pulses. A
@@ -330,7 +330,7 @@ while either side is in reset, ends the sweep and counts the dropped results. De
 
 Each reset must be held low for at least 10 ns, with both clocks running. That is 8 core cycles and 4
 telemetry cycles. The slower domain needs two edges to move the reset through its synchronizer and one edge to
-clear the logic behind it, and we add one full telemetry cycle for the unknown phase between the clocks. The
+clear the logic behind it, and one full telemetry cycle is added for the unknown phase between the clocks. The
 core domain gets the same two stages and one edge in 3 of its 8 cycles. Both resets together, or overlapping,
 are the union of the two cases.
 

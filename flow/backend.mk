@@ -74,8 +74,9 @@ $(BUILD)/7_eco_repaired.odb: $(BUILD)/7_3_eco.odb flow/eco.tcl $(CTS_COMMON) $(B
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb $(ECO_ROUTE) flow/stream_gds.py flow/layout_image.py $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_eco 1 "$(OPENROAD)"
 
-# Hand-off views; each corner's Liberty comes from a session of its own
-views: $(VIEWS)/.done
+# Hand-off views; each corner's Liberty comes from a session of its own, and the scan shift mode's constraints
+# from one more
+views: $(VIEWS)/.done $(VIEWS)/$(DESIGN)_shift.sdc
 $(VIEWS)/.done: $(BUILD)/7_eco.gds flow/views.tcl flow/abstract_lef.tcl flow/timing_model.tcl $(BACKEND_COMMON)
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -log $(BUILD)/logs/8_views.log flow/views.tcl
@@ -84,6 +85,10 @@ $(VIEWS)/.done: $(BUILD)/7_eco.gds flow/views.tcl flow/abstract_lef.tcl flow/tim
 	done
 	cp $(BUILD)/7_eco.gds $(VIEWS)/$(DESIGN).gds
 	touch $@
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/.done flow/shift_sdc.tcl constraints/shift.sdc constraints/crossings.sdc \
+                              $(BACKEND_COMMON)
+	$(OPENROAD) -log $(BUILD)/logs/8_views_shift.log flow/shift_sdc.tcl
 
 # Checks of the hand-off views
 # The abstract's keep-out, pins and supply mesh are read from its text, and each corner's timing model is timed
@@ -96,7 +101,7 @@ check-views: $(VIEWS)/.done
 	exit $$status
 
 # Each of the view checks refuses its bad inputs and missing files
-test-views: $(VIEWS)/.done
+test-views: $(VIEWS)/.done $(VIEWS)/$(DESIGN)_shift.sdc
 	RESULTS=$(BUILD) OPENROAD="$(OPENROAD)" tests/views/run.sh
 
 # The project's own checks on the final layout and the RTL; each runs, and the target fails if any failed

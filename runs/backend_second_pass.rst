@@ -2,7 +2,7 @@ Second pass to GDS
 ==================
 
 The first pass (``backend_first_pass.rst``) missed static IR drop by a factor of four, hold by 45 ps, the slow
-corner's slew limit on 1,364 pins and our own clock slew limit on tree buffer inputs, and its ECO stage never
+corner's slew limit on 1,364 pins and the project's own clock slew limit on tree buffer inputs, and its ECO stage never
 finished. This pass changed the power grid, the macros' power views, the clock tree and the repair margins, and
 ran the back end again from the power grid stage in the development build (``make eco`` on commit ``7c0bf7a``,
 8 threads; synthesis, scan swap and floorplan were unchanged and not rerun).

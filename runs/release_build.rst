@@ -60,8 +60,8 @@ The repair had not seen it. The round's hold repair found 746 endpoints under it
 port nets alone as it must and stopped at -2.9 ps (RSZ-0064), and the endpoint repair then put delay cells on the
 two pins still short. The report after legalization read this endpoint at 0.0 ps, and routing took 4.5 ps more.
 Every round ends its repair with hold near zero rather than at the margin (1.3, 0.8 and 0.0 ps at the slow
-corner), and each routing costs 5 to 20 ps. We think the delay cells that go on a load of a port buffer's net
-change that net, so its extracted wires give way to estimates for the other loads, but this has not been shown.
+corner), and each routing costs 5 to 20 ps. One possible cause, not shown, is that a delay cell on a load of a
+port buffer's net changes that net, so its extracted wires give way to estimates for the other loads.
 
 The fourth round
 ----------------

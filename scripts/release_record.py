@@ -19,6 +19,7 @@ VIEW_FILES = [
     ("parasitics, typical", "{design}_TT.spef"),
     ("parasitics, fast", "{design}_FF.spef"),
     ("constraints, functional", "{design}.sdc"),
+    ("constraints, scan shift", "{design}_shift.sdc"),
     ("macro map", "{design}_macros.rst"),
 ]
 

@@ -59,6 +59,26 @@ expect_line model_faults "config_in_data\[5\] setup: no arc in the model"
 expect_line model_faults "the model lacks clock telemetry_clk"
 expect_failure model_missing "cannot read" sh scripts/model_agreement.sh "$missing" "$cases/model_missing" typical
 
+# Scan shift constraints, written from a copy of the shift SDC that holds the scan enable low
+tree=$cases/shift_tree
+mkdir -p "$tree/constraints" "$tree/results/views"
+ln -sfn "$(realpath flow)" "$tree/flow"
+for file in reference.tcl crossings.sdc; do ln -sfn "$(realpath "constraints/$file")" "$tree/constraints/$file"; done
+sed 's/^set_case_analysis 1 \[get_ports {scan_enable test_mode}\]/set_case_analysis 0 [get_ports scan_enable]\nset_case_analysis 1 [get_ports test_mode]/' \
+    constraints/shift.sdc > "$tree/constraints/shift.sdc"
+for file in occupancy_monitor.v occupancy_monitor_SS.spef; do
+    ln -sfn "$(realpath "$views/$file")" "$tree/results/views/$file"
+done
+shift_sdc() {
+    (cd "$tree" && RESULTS="$tree/results" ${OPENROAD:-openroad -no_init -no_splash -threads 2 -exit} flow/shift_sdc.tcl)
+}
+if grep -q "^set_case_analysis 0 \[get_ports scan_enable\]" "$tree/constraints/shift.sdc"; then
+    expect_failure shift_sdc_enable_low "scan_enable is 0, not held at 1" shift_sdc
+else
+    echo "FAIL shift_sdc_enable_low: the faulty copy of the shift SDC was not made"
+    failed=$((failed + 1))
+fi
+
 # Release record, on reports made up here: one from a run without the release bars, one without a figure, and a
 # good one against a views folder that does not exist
 reports=$cases/release_reports

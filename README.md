@@ -15,68 +15,56 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-The staged layout gives **SIGNOFF PASS**, but it was not built from a clean checkout and release 1.0 has not been
-made. The fixed RTL (commit `0387330`) was taken through every stage on the frozen outline with `make` on
-8 threads. It ran stage by stage in one checkout, not as one `make signoff` from a clean checkout, to the routed
-and extracted `7_eco` of the three-round ECO (commit `8cd82de`, `runs/backend_fixed_rtl.rst`).
+The release build gives **SIGNOFF PASS**. It was built from a clean checkout of commit `6c41ee0` with `make eco
+views macro-views` on 8 threads, with the fourth ECO round of commit `c2ac8c8` (`runs/release_build.rst`). Its
+record run, `signoff run --record -j 13` at commit `ecd566f` in the build's own clean checkout, passed 29 checks
+(frozen, antenna, levels, faults and record not applicable) in 85 minutes, and `runs/signoff.csv` holds its
+figures. The project's own checks (`make checks check-views`) pass on the same layout: macro release, SLVT
+share, keep-out, bank read slack (worst 9.0 ps, bank 7 macro 0), the scan shift through 24 chains, reset
+outputs, clock slew at three corners in both modes, the abstract and the model agreement. The committed views
+(`views/`), the picture above and the tables in `runs/` and `doc/` are this build's.
 
-A release build from a clean checkout of commit `6c41ee0` (`runs/release_build.rst`) repeated every stage
-exactly up to routing and then ran the three ECO rounds with the present scripts in 5 hours 7 minutes. Its third
-round routed to one hold miss of -4.5 ps at the slow corner, on the input port path `delta_valid[7]` to
-`row_buffer.spare_member[63]`, so the flow now has a fourth ECO round (commit `c2ac8c8`). That round
-routed clean at its first attempt in 43 minutes and gave, by the flow's timing, setup +9.0 ps and hold +6.5 ps
-at the slow corner, and hold +8.4 ps at the fast corner. The committed views (`views/`) and the picture above
-are this build's. Its record run, `signoff run --record -j 13` at commit `ecd566f` in the build's own clean
-checkout, gave **SIGNOFF PASS** with 29 checks passed (frozen, antenna, levels, faults and record not
-applicable) in 85 minutes: setup +9.0 / +179.0 / +267.5 ps and hold +6.5 / +10.8 / +6.4 ps at the slow, typical
-and fast corners, register clock pins at most 49.3 ps, port skew 32.6 ps, IR drop 1.42%, power 52.1 mW, 186,989
-placed cells. `runs/signoff.csv` holds this run's figures. The release run with the release bars (`make
-release`) has not been made. The table below still gives the staged layout's figures.
+Release 1.0 is the run with the release bars (`make release`) on this build, with the hand-off views of this
+commit. It had not finished when this README was written, so release 1.0 does not exist yet.
 
-Two whole sign-off runs ran on the staged layout:
-
-| run | commit | verdict |
-|---|---|---|
-| `signoff run --record` in both modes | `d0343c6` | SIGNOFF FAIL, 26 checks passed. Every item of slack, electrical and clocks passed; those three checks failed only on pending rows with nothing left to fail. |
-| second whole run, pending rows removed (`--record`, `-j 8`) | `d0343c6` with `signoff/pending` emptied, as committed in `e9abd26` | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, levels, faults and record not applicable) |
-
-`runs/signoff.csv` holds the second run's figures, which equal the first run's. The figures below come from
-these runs unless another source is named.
+Every figure below comes from the record run at commit `ecd566f` on the release build's `7_eco` unless another
+source is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS +8.8 ps (bank 7 macro read path into `update.s5_bin[4]`, on the typical-only macro view) | sign-off `slack`, `7_eco` |
-| fast and typical corners, setup | | +176.4 ps typical, +264.3 ps fast | sign-off `slack` |
-| hold | 10 ps uncertainty | +5.4 ps slow, +10.3 ps typical, +4.3 ps fast, in both modes | sign-off `slack` |
-| slew and capacitance | Liberty limits | worst data pin 312.2 ps against 320 ps; capacitance 21.3 fF against 23.0 fF | sign-off `electrical` |
-| clock path slew | 60 ps, the kit's limit, in both SDCs | register clock pins 49.6 ps at worst at the typical corner; every tree, gate, register and macro clock pin at or under 60 ps at all three corners in both modes | sign-off `clocks`, `scripts/clock_slew.tcl` |
-| port register spread | 5% of the period from the mean | 33.3 ps (`core_clk`, slow), 2.2 ps (`telemetry_clk`) | sign-off `clocks` |
+| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS +9.0 ps (bank 7 macro 0 read path into `update.s5_bin[4]`, on the typical-only macro view) | sign-off `slack` |
+| fast and typical corners, setup | | +179.0 ps typical, +267.5 ps fast | sign-off `slack` |
+| hold | 10 ps uncertainty | +6.5 ps slow, +10.8 ps typical, +6.4 ps fast, in both modes | sign-off `slack` |
+| slew and capacitance | Liberty limits | worst data pin 303.6 ps against 320 ps; capacitance 21.4 fF against 23.0 fF | sign-off `electrical` |
+| clock path slew | 60 ps, the kit's limit, in both SDCs | register clock pins 49.3 ps at worst, at the typical corner; every tree, gate, register and macro clock pin at or under 60 ps at all three corners in both modes | sign-off `clocks`, `scripts/clock_slew.tcl` |
+| port register spread | 5% of the period from the mean | 32.6 ps (`core_clk`, slow), 2.2 ps (`telemetry_clk`) | sign-off `clocks` |
 | delta in to crossing event out | at most 8 cycles | 8 cycles | see Testbench figures |
 | spread throughput at 8 banks | 6 deltas a cycle | 6.552 | see Testbench figures |
 | single hot queue | loses none | 8.000 deltas a cycle, no loss | see Testbench figures |
 | logical queue banks | 8 to 16 | 8 | testbench `FIGURE banks` |
-| size | about 50,000 instances | 187,529 cells without taps and fillers, 145,144 logic cells by sign-off's count (at most 150,000), see Size | `runs/cells_by_unit.rst`, sign-off `size` |
+| size | about 50,000 instances | 186,989 placed cells without taps and fillers, 145,144 logic cells by sign-off's count (at most 150,000), see Size | sign-off `size`, `runs/cells_by_unit.rst` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | 1.42% (9.9 mV) on VDD, 1.06% on VSS | sign-off `ir` |
+| static IR drop | at most 3% per rail | 1.42% (9.9 mV) on VDD, 1.06% (7.4 mV) on VSS | sign-off `ir` |
 | power | | 52.1 mW at the typical corner on the workload run, of which the 24 macros 28.8 mW by the specification's 1.2 mW each | sign-off `power` |
-| SLVT share | at most 28% of cells | 0.7% (1,402 of 187,505 cells) | `scripts/slvt_share.tcl` on `7_eco` |
-| routing | no overflow, M1 to M7 | no global-route overflow, no detailed-route violation, 1.43 m of wire on M2 to M7 | sign-off `routing`, `runs/backend_fixed_rtl.rst` |
+| SLVT share | at most 28% of cells | 0.7% (1,382 of 186,989 cells) | `scripts/slvt_share.tcl` on `7_eco` |
+| routing | no overflow, M1 to M7 | no detailed-route violation, 1.43 m of wire on M2 to M7 | sign-off `routing` |
 | RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
 | mutants | | 29 of 30 (all) and 18 of 20 (control) caught; of the three left, two are proved equivalent and the third gives equal outputs at the functional ports (see Open items) | sign-off `mutants`, `make -f formal/formal.mk formal-mutants` |
 | starting utilization | 52% over the core less the keep-out | 52.5% | floorplan report `2_2_floorplan` |
-| outline | locked: at most 54,510 um2, 1.49 to 1.51 | 285.93 x 190.62 um (54,504 um2, 1.500:1), frozen at RTL freeze | `scripts/check_floorplan.tcl` |
+| outline | locked: at most 54,510 um2, 1.49 to 1.51 | 285.93 x 190.62 um (54,504 um2, 1.500:1), frozen at RTL freeze | sign-off `goals`, `scripts/check_floorplan.tcl` |
 | keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it; open on M1 to M5 in the abstract | `scripts/keepout_layers.tcl`, `scripts/check_abstract.tcl` |
 | hand-off models | | agree with the flat layout within 3 ps on 380 ports at each corner; equal to the committed `views/` | `scripts/model_agreement.tcl`, sign-off `rebuilt` |
 
-The project's own checks (`make checks check-views`) pass on this layout: macro release, SLVT share, keep-out,
-bank read slack (worst 8.8 ps, bank 7 macro 0), the scan shift through 24 chains, reset outputs, clock slew at
-three corners in both modes, the abstract and the model agreement.
+Before the release build, the fixed RTL (commit `0387330`) was taken through every stage in one checkout, stage
+by stage, to a three-round ECO (commit `8cd82de`, `runs/backend_fixed_rtl.rst`). That staged layout gave
+SIGNOFF PASS at commit `d0343c6` (with `signoff/pending` emptied, as committed in `e9abd26`), at setup +8.8 ps
+and hold +4.3 ps. It was not built from a clean checkout and is not the release.
 
 ## Testbench figures
 
 The same bench runs on the RTL in sign-off's `bench` check and on the synthesized and final netlists in its
 `gatesim` check, each netlist test with all-ones power-up and three random seeds. All figures below come from
-the first sign-off run on the `7_eco` above.
+the record run at commit `ecd566f` on the release build's `7_eco`.
 
 | figure | RTL | synthesized netlist, 4 runs | final netlist, 4 runs |
 |---|---|---|---|
@@ -106,28 +94,23 @@ induction.
 ## Size
 
 The first synthesis gave 209,334 cells at 16 banks and 117,283 at 8, so `BANKS` is 8, the nearer to the
-planned 50,000 (`runs/first_synthesis.rst`). The routed design has 187,529 cells without taps and fillers,
-more than three times the estimate. `runs/cells_by_unit.rst` (made by `make cells-table` from this layout)
-counts them by unit: the eight staging queues hold 91,573 of the 162,943 synthesized cells and 93,146 of the
-final ones, the histogram switch 10,177 and 12,978. The staging groups are wide because the specification keeps
+planned 50,000 (`runs/first_synthesis.rst`). The release build's layout has 187,013 cells without taps and
+fillers (186,989 standard cells and the 24 macros), more than three times the estimate. `runs/cells_by_unit.rst`
+(made by `make cells-table` from this layout) counts them by unit: the eight staging queues hold 91,573 of the
+162,943 synthesized cells and 93,095 of the final ones, the histogram switch 10,177 and 12,886. The staging groups are wide because the specification keeps
 every enqueue length of a merged update, so that each enqueue is binned at its own depth. Of the final cells,
-18,690 are the scan flops that replace plain ones, 15,788 repair buffers and 20,859 hold buffers and delay
+18,690 are the scan flops that replace plain ones, 15,793 repair buffers and 20,345 hold buffers and delay
 cells, and scan removed 17,775 synthesis buffers. Neither padding nor cutting of the function was done to move
 this figure.
 
 ## Open items
 
-- Release 1.0 has not been made. The staged layout above was built stage by stage in one checkout, its first
-  ECO round with the scripts of commit `a5f337d` and the later rounds with those of `4d7d727` and `8cd82de`. The
-  release build from a clean checkout missed hold by 4.5 ps at the slow corner after the third ECO round, and
-  its fourth round met timing by the flow (`runs/release_build.rst`), but its sign-off runs had not finished
-  when this README was written. Sign-off refuses `--release` together with
-  `--record`, so the release takes two whole sign-off runs on the same build after its views are committed:
-  `make signoff-run`, which records `runs/signoff.csv`, and then `make release`, which compares with it and writes
-  `runs/release.rst`. Each whole run took about 1.6 hours, and neither can share the machine with a detailed route,
-  since sign-off took 15 GB and a route 28 GB of the 47 GB. A `--release` run on the staged layout was stopped
-  for that reason after 55 minutes, with 21 checks passed under the release bars and none failed; clocks,
-  record, IR, routing, macros, goals and the constraint checks had not run.
+- Release 1.0 has not been made: the run with the release bars (`make release`) on the release build had not
+  finished when this README was written. Sign-off refuses `--release` together with `--record`, so the release
+  takes two whole sign-off runs on the same build after its views are committed: `make signoff-run`, which
+  records `runs/signoff.csv`, and then `make release`, which compares with it and writes `runs/release.rst`.
+  Neither can share the machine with a detailed route, since sign-off takes about 15 GB and a route 28 GB of
+  the 47 GB.
 - The first three ECO rounds end their repair with hold near zero at the slow corner (1.3, 0.8 and 0.0 ps on
   the release build) rather than at their 10 ps margin, and their routing then costs 5 to 20 ps. The fourth
   reached its margin (10.0 ps) and kept 6.5 ps. The cause has not been shown.
@@ -138,13 +121,14 @@ this figure.
 - The second ECO round times its new clock tree nets on estimates, and its routing left fast hold at -11.2 ps;
   the third round repaired it on the extracted tree. A tree built to the limit at the clock tree stage would
   need no tree change after routing.
-- Worst setup at the slow corner (+8.8 ps) and the worst bank read path rest on the macros' typical-only view
+- Worst setup at the slow corner (+9.0 ps) and the worst bank read path rest on the macros' typical-only view
   with a 10% derate, so they are estimates.
-- Port registers of `core_clk` lie from -32.0 to +3.1 ps of the registers' mean arrival at the slow corner
+- Port registers of `core_clk` lie from -32.3 to +1.1 ps of the registers' mean arrival at the slow corner
   (`scripts/port_clocks.tcl`, `doc/integration.rst`), within sign-off's 62.5 ps; the tree stage's tap search
   moved none of them.
 - Hold repair after the tree inserts 14,111 buffers and 1,309 delay cells, since it keeps 50 ps of setup on
-  every path that it delays, and the ECO rounds add 5,403 hold buffers and 36 delay cells more.
+  every path that it delays, and the four ECO rounds add 4,901 hold buffers and 24 delay cells more (release
+  build, stage logs).
 - Size: the design is more than three times the planned 50,000 instances (see Size).
 - Scan stitching leaves the old constant net named `scan_out[0]` in `3_2_stitch`; placement removes it, and the
   final netlist traces clean.
