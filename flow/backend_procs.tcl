@@ -103,6 +103,8 @@ proc write_stage_gds {stage} {
 # when it drives the next scan input and its functional loads. A delay cell placed at the endpoint delays only that
 # pin, so each endpoint still short of the margin gets one, as long as the endpoint itself has the setup slack.
 # On a placed design each round is legalized and estimated again; on a routed one the new cells are legalized later.
+# Slacks and the -slack_max bound are in the Liberty time unit, ps for the kit, as OpenSTA's commands take and give
+# them; the margin is compared with them directly.
 proc repair_hold_at_pins {margin_ps rounds {legalize 1}} {
     set block [ord::get_db_block]
     set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -112,10 +114,10 @@ proc repair_hold_at_pins {margin_ps rounds {legalize 1}} {
         set pins {}
         foreach corner [sta::scenes] {
             foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
-                              -endpoint_path_count 1 -slack_max [expr {$margin_ps * 1e-12}]] {
+                              -endpoint_path_count 1 -slack_max $margin_ps] {
                 set pin [get_property $path endpoint]
                 if {[get_property $pin direction] ne "input"} continue
-                set short [expr {$margin_ps - 1e12 * [get_property $path slack]}]
+                set short [expr {$margin_ps - [get_property $path slack]}]
                 set name [get_full_name $pin]
                 if {![dict exists $pins $name] || [dict get $pins $name] < $short} { dict set pins $name $short }
             }
@@ -125,7 +127,7 @@ proc repair_hold_at_pins {margin_ps rounds {legalize 1}} {
         dict for {name short} $pins {
             set pin [get_pins $name]
             set setup [get_property $pin slack_max]
-            if {$setup ne "" && $setup < 1e30 && 1e12 * $setup < 2.0 * $short} continue
+            if {$setup ne "" && $setup < 1e30 && $setup < 2.0 * $short} continue
             set cell [lindex $delay_cells [expr {min(3, int($short / 12.0))}]]
             set iterm [sta::sta_to_db_pin $pin]
             lassign [$iterm getAvgXY] found x y

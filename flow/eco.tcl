@@ -1,8 +1,9 @@
 # Timing ECO on a routed database: repair on extracted parasitics and legalize; flow/eco_route.tcl routes what changed
 #
-# Three rounds: the first on the finish stage (6_final to 7_1_eco); the second on the routed and extracted first
+# Four rounds: the first on the finish stage (6_final to 7_1_eco); the second on the routed and extracted first
 # round (7_1_eco to 7_2_eco), which also mends clock tree nets whose slew routing raised over the limit; the third
-# (7_2_eco to 7_eco) on the extracted tree that the second changed. The Makefile names the stages and margins.
+# (7_2_eco to 7_3_eco) on the extracted tree that the second changed; the fourth (7_3_eco to 7_eco) on what the
+# third's routing moved. flow/backend.mk names the stages and margins.
 #   ECO_FROM, ECO_TO        stage read (its .odb and .spef) and stage written (ECO_TO_repaired.odb, ECO_TO.guide)
 #   ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS
 #   ECO_CLOCK_DRIVE_PS      tree nets with a pin over this slew at the slow corner get a stronger driver of the

@@ -34,6 +34,7 @@ Records:
 - ``backend_fixed_rtl.rst``: the first layout of the fixed RTL, its clock tree and its ECO
 - ``cells_by_unit.rst``: cells and area by unit, generated
 - ``release_build.rst``: the release build from a clean checkout, its hold miss after the third ECO round and the fourth round
+- ``eco_hold_margin.rst``: why the ECO rounds ended under their hold margin (the endpoint delay cells' units), and the fix
 
 - ``backend_first_pass.rst``: clock trees, routing, GDS and the whole sign-off run of the 8-bank design
 - ``backend_second_pass.rst``: power grid, macro power views, tree and repair margins, and the IR drop they gave

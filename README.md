@@ -111,9 +111,16 @@ this figure.
   records `runs/signoff.csv`, and then `make release`, which compares with it and writes `runs/release.rst`.
   Neither can share the machine with a detailed route, since sign-off takes about 15 GB and a route 28 GB of
   the 47 GB.
-- The first three ECO rounds end their repair with hold near zero at the slow corner (1.3, 0.8 and 0.0 ps on
-  the release build) rather than at their 10 ps margin, and their routing then costs 5 to 20 ps. The fourth
-  reached its margin (10.0 ps) and kept 6.5 ps. The cause has not been shown.
+- The first three ECO rounds of the release build ended their repair with hold near zero at the slow corner (1.3,
+  0.8 and 0.0 ps) rather than at their 10 ps margin, and the tree stage at 1.0 ps. The cause is shown in
+  `runs/eco_hold_margin.rst`: the endpoint delay cells (`repair_hold_at_pins`) scaled OpenSTA's times as seconds
+  where OpenSTA gives ps, so they took only pins under 0 ps. The fix came after release 1.0 and is in the
+  flow now. Rerun on the release build, the third ECO round then reached 10 ps before routing at both corners, and the tree stage
+  reached 13.4 ps slow and 10.0 ps fast hold, with 3,835 delay cells in place of 1,309 and setup unchanged.
+  No whole build has been run with it, so the present flow's routed and signed-off results are not known. In the
+  ECO rounds, each delay cell on an input port net also made the other loads of that net read 18 to 33 ps earlier
+  in the session. The readings imply that the net's extracted wire is dropped, but that was not traced, so the
+  rounds stack up to three cells on a pin.
 - ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
   costing 7 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
   has always gone through by the third attempt. The release build stopped on the same pins as the staged build
