@@ -86,8 +86,9 @@ until it does.
      - high
      - Only the read loop and the macro hold buffers stay in the channel. Stage 6, both FIFOs and the profile
        select sit at the channel mouth. Channels are at least 14 um wide.
-     - channel density of the placed design in ``scripts/check_floorplan.tcl`` (CI); read-path slack of each bank (*Memory release note*),
-       not yet measured
+     - channel density of the placed design in ``scripts/check_floorplan.tcl`` (CI); read-path slack of each bank (*Memory release note*):
+       every macro positive on the release build, the worst 9.0 ps (bank 7, macro 0) at the slow corner, an
+       estimate on the macros' typical-only view
    * - R10
      - Over a macro only M6 runs along a row, 525 tracks less about 18% for straps, against 640 profile wires
        and 100 chain wires.

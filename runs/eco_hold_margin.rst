@@ -79,3 +79,21 @@ units corrected             7.8        13.4       259.1      10.0       182,066 
 The delay cells rose from 1,309 to 3,835 (2,526 more cells, 0.5% more area), and setup did not move. No later
 stage has been run with the change, so its effect on routing, on the ECO rounds and on sign-off is not known.
 Release 1.0 was built before it.
+
+Global route
+------------
+
+The global-route stage (``flow/route_global.tcl``) then ran on that tree stage, on 4 threads, with no overflow
+(1,776,190 um of guides). Its readings against the release build's, each before and after the stage's repair:
+
+======================================  =========  ===========  =========  =========  =============  =======
+``5_1_grt``                             slow WNS   slow TNS     slow hold  fast hold  fast hold TNS  cells
+======================================  =========  ===========  =========  =========  =============  =======
+release build, before repair            -120.5     -26,199.3    -7.6       -26.9      -977.5         179,540
+units corrected, before repair          -73.6      -16,974.0    4.6        -11.2      -98.1          182,066
+release build, after repair             1.9        0.0          -7.6       -26.9      -1,035.0       180,146
+units corrected, after repair           -1.3       -5.5         -1.3       -18.9      -169.9         182,655
+======================================  =========  ===========  =========  =========  =============  =======
+
+Hold at global route is better at both corners, and the fast corner's total is a sixth of what it was. Setup after
+the stage's repair reads 3.2 ps worse (-1.3 against +1.9 ps).

@@ -32,13 +32,13 @@ The run took 5 hours 7 minutes to the third round's extraction. Detailed routing
 stopped once on a pin without an access point (DRT-1231) and went through at the second attempt, and each time
 on a pin that had also stopped the staged build's route of the same round:
 
-=====  ==========================================================  ===========================
-round  pin (DRT-1231)                                              first attempt stopped after
-=====  ==========================================================  ===========================
-1      ``profile_table_0.g_profile[14].stored_high[10]$_DFF_P_/D``  7 minutes
-2      ``hist_switch.g_fifo[2].entries[94]$_DFF_P_/SE``             26 minutes
-3      ``hist_switch.g_fifo[3].entries[18]$_DFF_P_/SI``             about 30 minutes
-=====  ==========================================================  ===========================
+=====  ==============================================================  ===========================
+round  pin (DRT-1231)                                                  first attempt stopped after
+=====  ==============================================================  ===========================
+1      ``profile_table_0.g_profile[14].stored_high[10]$_DFF_P_/D``      7 minutes
+2      ``hist_switch.g_fifo[2].entries[94]$_DFF_P_/SE``                 26 minutes
+3      ``hist_switch.g_fifo[3].entries[18]$_DFF_P_/SI``                 about 30 minutes
+=====  ==============================================================  ===========================
 
 So the fault follows the placement of these cells and the repair around them, not chance.
 
@@ -102,3 +102,19 @@ threads beside its sign-off run, and passed in 16 minutes::
     model_agreement: PASS: slow corner, 380 ports within 3.0 ps
 
 The clock slew check passed at all three corners in both modes, and the model agreement at all three corners.
+
+Release run
+-----------
+
+At commit ``3b34e52`` the build gained the scan shift constraints view (``make views`` then made only that file),
+and ``make release`` ran on the build in its checkout. Its sign-off ran beside sessions of 4 threads (ECO
+replays, a clock tree stage and a global route of ``runs/eco_hold_margin.rst``), never beside a detailed route.
+Sign-off with the release bars gave SIGNOFF PASS with 30 checks passed (frozen, antenna, levels
+and faults not applicable) in 97 minutes; its ``rebuilt`` and ``record`` checks compared the committed views and
+``runs/signoff.csv`` with this build. ``scripts/release_record.py`` wrote ``runs/release.rst`` from its report.
+The project's checks and view checks that the target runs after it all passed, with the same lines as above.
+
+``make test-views`` at ``3b34e52`` then failed one of its 19 cases: the new shift constraints case ran its
+session from a folder given by a relative path, so the session could not find the views. The case was mended in
+the test script after the release, and the mended script, run in the release build's checkout with make's
+relative build folder, passed all 19 cases on its views.

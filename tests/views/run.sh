@@ -60,8 +60,8 @@ expect_line model_faults "the model lacks clock telemetry_clk"
 expect_failure model_missing "cannot read" sh scripts/model_agreement.sh "$missing" "$cases/model_missing" typical
 
 # Scan shift constraints, written from a copy of the shift SDC that holds the scan enable low
-tree=$cases/shift_tree
-mkdir -p "$tree/constraints" "$tree/results/views"
+mkdir -p "$cases/shift_tree/constraints" "$cases/shift_tree/results/views"
+tree=$(realpath "$cases/shift_tree")
 ln -sfn "$(realpath flow)" "$tree/flow"
 for file in reference.tcl crossings.sdc; do ln -sfn "$(realpath "constraints/$file")" "$tree/constraints/$file"; done
 sed 's/^set_case_analysis 1 \[get_ports {scan_enable test_mode}\]/set_case_analysis 0 [get_ports scan_enable]\nset_case_analysis 1 [get_ports test_mode]/' \

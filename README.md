@@ -15,17 +15,32 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-The release build gives **SIGNOFF PASS**. It was built from a clean checkout of commit `6c41ee0` with `make eco
-views macro-views` on 8 threads, with the fourth ECO round of commit `c2ac8c8` (`runs/release_build.rst`). Its
-record run, `signoff run --record -j 13` at commit `ecd566f` in the build's own clean checkout, passed 29 checks
-(frozen, antenna, levels, faults and record not applicable) in 85 minutes, and `runs/signoff.csv` holds its
-figures. The project's own checks (`make checks check-views`) pass on the same layout: macro release, SLVT
-share, keep-out, bank read slack (worst 9.0 ps, bank 7 macro 0), the scan shift through 24 chains, reset
-outputs, clock slew at three corners in both modes, the abstract and the model agreement. The committed views
-(`views/`), the picture above and the tables in `runs/` and `doc/` are this build's.
+**Release 1.0 is commit `3b34e52`, signed off: SIGNOFF PASS with the release bars.** `make release` on the
+release build at that commit passed 30 checks (frozen, antenna, levels and faults not applicable), comparing its
+figures with the record run's and the committed views with the built ones, and the project's own checks and view
+checks passed in the same run. `runs/release.rst` is its record (verdict, figures and the SHA-256 of the twelve
+hand-off views), and `runs/release_open.rst` lists the open items at the release with their figures.
 
-Release 1.0 is the run with the release bars (`make release`) on this build, with the hand-off views of this
-commit. It had not finished when this README was written, so release 1.0 does not exist yet.
+The release build is a clean checkout of commit `6c41ee0` built with `make eco views macro-views` on 8 threads
+(`runs/release_build.rst`). The stage scripts of `3b34e52` differ from those of `6c41ee0` in two points. First,
+the fourth ECO round was added at `c2ac8c8` after the build's third round had routed; the third round's files
+were renamed to that round's stage rather than made again, since their inputs had not changed. Second, the
+scan shift constraints view was added at `3b34e52` and built on the same layout. So the release is not one
+`make signoff` from a clean checkout of the release commit. Sign-off refuses `--record` together with
+`--release`, so the record run came first: `signoff run --record -j 13` at commit `ecd566f` on the same build
+passed 29 checks (record not applicable) in 85 minutes, and `runs/signoff.csv` holds its figures. The project's
+own checks (`make checks check-views`) pass on this layout: macro release, SLVT share, keep-out, bank read slack
+(worst 9.0 ps, bank 7 macro 0), the scan shift through 24 chains, reset outputs, clock slew at three corners in
+both modes, the abstract and the model agreement. The committed views (`views/`), the picture above and the
+tables in `runs/` and `doc/` are this build's.
+
+`make test-views`, which the release target does not run, failed one of its 19 cases at `3b34e52`. The new
+shift constraints case gave its session a relative path, so the session could not find the views. The case was
+mended after the release, and all 19 cases then passed on the release build's views (`runs/release_build.rst`).
+
+After the release, commit `a2004d1` fixed a units fault in the endpoint hold repair of the tree stage and the
+ECO rounds (`runs/eco_hold_margin.rst`). The flow at the head of the branch therefore builds a different layout
+from release 1.0, and no whole build has been run with it yet (see Open items).
 
 Every figure below comes from the record run at commit `ecd566f` on the release build's `7_eco` unless another
 source is named.
@@ -105,12 +120,9 @@ this figure.
 
 ## Open items
 
-- Release 1.0 has not been made: the run with the release bars (`make release`) on the release build had not
-  finished when this README was written. Sign-off refuses `--release` together with `--record`, so the release
-  takes two whole sign-off runs on the same build after its views are committed: `make signoff-run`, which
-  records `runs/signoff.csv`, and then `make release`, which compares with it and writes `runs/release.rst`.
-  Neither can share the machine with a detailed route, since sign-off takes about 15 GB and a route 28 GB of
-  the 47 GB.
+- Release 1.0 was not made by one `make signoff` from a clean checkout of the release commit (see Status). Its
+  layout comes from a clean checkout of `6c41ee0` with a fourth ECO round added during the build, and the record
+  and release sign-off runs were made at `ecd566f` and `3b34e52` on that build. Both runs passed.
 - The first three ECO rounds of the release build ended their repair with hold near zero at the slow corner (1.3,
   0.8 and 0.0 ps) rather than at their 10 ps margin, and the tree stage at 1.0 ps. The cause is shown in
   `runs/eco_hold_margin.rst`: the endpoint delay cells (`repair_hold_at_pins`) scaled OpenSTA's times as seconds
@@ -171,5 +183,6 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make cells-table memory-tables pin-table` | the generated tables in `runs/` and `doc/` from the build |
 | `make -f formal/formal.mk formal-split` | the unbounded staging-merge proof, 13 tasks |
 | `make -f formal/formal.mk formal-mutants` | the equivalence proofs of the three surviving mutants and their controls |
+| `openroad -exit scripts/eco_hold_trace.tcl` | one ECO round with hold read after each repair step (environment as in its make rule; `runs/eco_hold_margin.rst`) |
 
 `build/` is best a link to a folder outside the checkout.
