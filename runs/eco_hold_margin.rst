@@ -97,3 +97,43 @@ units corrected, after repair           -1.3       -5.5         -1.3       -18.9
 
 Hold at global route is better at both corners, and the fast corner's total is a sixth of what it was. Setup after
 the stage's repair reads 3.2 ps worse (-1.3 against +1.9 ps).
+
+Detailed route and finish
+-------------------------
+
+Detailed routing (``flow/route_detail.tcl``, 8 threads, 64 minutes) of that global route ended with no
+violations, as the release build's did (63,068 violations in the first iteration, against 63,368). The finish
+stage (``flow/finish.tcl``) read it on its extraction:
+
+===========================  =========  ========  =========  ========  =========  ==========  =======
+``6_final``                  slow WNS   slow TNS  slow hold  slow TNS  fast hold  fast TNS    cells
+===========================  =========  ========  =========  ========  =========  ==========  =======
+release build                -19.5      -244.1    -22.8      -244.8    -20.2      -1,274.3    180,146
+units corrected              -0.0       -0.0      -11.3      -25.4     -24.5      -259.8      182,655
+===========================  =========  ========  =========  ========  =========  ==========  =======
+
+The layout with the fix reaches the ECO rounds with setup met and a tenth of the slow hold total and a fifth of
+the fast one. Its worst fast-corner hold endpoint is 4.3 ps worse.
+
+First ECO round
+---------------
+
+The first round (``6_final`` to ``7_1_eco``, margins 10 ps, ``scripts/eco_hold_trace.tcl`` around
+``flow/eco.tcl``) and its routing (``flow/eco_route.sh``, 8 threads) then ran on that layout. Routing stopped
+twice on pins without an access point (DRT-1231: ``snapshot_buffer.entries[121]$_DFF_P_/D``, then
+``g_bank[3].queue_bank.parity_error_pulse$_SDFF_PP0_/SE``) and went through at the third attempt.
+
+===========================  =========  =========  =========  =========  =======
+``7_1_eco``                  slow WNS   slow hold  fast WNS   fast hold  cells
+===========================  =========  =========  =========  =========  =======
+release build, repaired      10.9       1.3        275.1      2.0        182,990
+units corrected, repaired    10.2       12.4       270.3      10.0       183,667
+release build, routed        10.6       -12.8      261.0      -20.7      182,990
+units corrected, routed      10.0       -9.4       274.9      -19.3      183,667
+===========================  =========  =========  =========  =========  =======
+
+The repair now reaches the margin at both corners, with 1,012 cells more where the release build's round took
+2,844. Routing still takes about 22 ps of slow hold and 29 ps of fast hold from one endpoint at each corner
+(total slack equal to the worst), as it took 14 and 23 ps on the release build. Those endpoints were not read in
+this session. So the fix removes the repair's shortfall, but not what routing of the round costs, and later rounds
+are still needed. The later rounds were not run with the fix.

@@ -126,13 +126,17 @@ this figure.
 - The first three ECO rounds of the release build ended their repair with hold near zero at the slow corner (1.3,
   0.8 and 0.0 ps) rather than at their 10 ps margin, and the tree stage at 1.0 ps. The cause is shown in
   `runs/eco_hold_margin.rst`: the endpoint delay cells (`repair_hold_at_pins`) scaled OpenSTA's times as seconds
-  where OpenSTA gives ps, so they took only pins under 0 ps. The fix came after release 1.0 and is in the
-  flow now. Rerun on the release build, the third ECO round then reached 10 ps before routing at both corners, and the tree stage
-  reached 13.4 ps slow and 10.0 ps fast hold, with 3,835 delay cells in place of 1,309 and setup unchanged.
-  No whole build has been run with it, so the present flow's routed and signed-off results are not known. In the
-  ECO rounds, each delay cell on an input port net also made the other loads of that net read 18 to 33 ps earlier
-  in the session. The readings imply that the net's extracted wire is dropped, but that was not traced, so the
-  rounds stack up to three cells on a pin.
+  where OpenSTA gives ps, so they took only pins under 0 ps. The fix came after release 1.0 and is in the flow
+  now. With the fix, a run from the release build's placement (`3_3_place`) went through the tree stage, both
+  routes, the finish stage and the first ECO round. The tree stage reached 13.4 ps slow and 10.0 ps fast hold, against 1.0 and
+  0.1 ps, with 3,835 delay cells in place of 1,309. The finish stage read setup -0.0 ps against -19.5 ps, and
+  slow and fast hold totals of -25 and -260 ps against -245 and -1,274 ps. The first ECO round's repair reached
+  setup +10.2 ps and hold +12.4 / +10.0 ps, against +10.9 and +1.3 / +2.0 ps. Its routing
+  still took one endpoint a corner to -9.4 ps slow and -19.3 ps fast hold, against -12.8 and -20.7 ps. No whole build or sign-off
+  has been run with the fix, so the present flow's signed-off results are not known. In the ECO rounds, each
+  delay cell on an input port net also made the other loads of that net read 18 to 33 ps earlier in the
+  session. The readings imply that the net's extracted wire is dropped, but that was not traced, so the rounds
+  stack up to three cells on a pin.
 - ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
   costing 7 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
   has always gone through by the third attempt. The release build stopped on the same pins as the staged build
