@@ -3,7 +3,12 @@
 DESIGN      := occupancy_monitor
 # Bank count: empty keeps the RTL's own default
 BANKS       ?=
-NUM_THREADS := 8
+# One thread count for each stage, so that a stage repeats exactly. 12 of the 15 cores go to the one build that
+# runs, and sign-off, which runs alone, takes them all. Detailed routing took 28 to 30 GB on 8 threads, about
+# 2.7 GB a thread over 6.6 GB of its own, so it keeps to 10 threads (about 34 GB) on the 47 GB machine.
+NUM_THREADS := 12
+ROUTE_THREADS := 10
+SIGNOFF_THREADS := 15
 RTL_DIR     ?= rtl
 BUILD       ?= build/$(DESIGN)
 SYNTH_VT    ?= LVT
@@ -16,6 +21,7 @@ LIB_DIR     := $(BUILD)/lib
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 OPENROAD    := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 YOSYS       := yosys -q
 
 export FLOW_HOME BANKS NUM_THREADS RTL_DIR SYNTH_VT CLOCK_PERIOD_PS LIB_DIR

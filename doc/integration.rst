@@ -128,7 +128,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layout (``7_eco``) into ``build/occupancy_monitor/views``.
-The abstract and the three timing models are committed in ``views/``, and sign-off compares the committed
+The abstract and the three late timing models are committed in ``views/``, and sign-off compares the committed
 copies with the ones that its run built. The pin and macro tables below are generated from the same views.
 
 ==========  =================================================================================================
@@ -137,9 +137,9 @@ View        Content
 GDS         the routed block with its macros (built, not committed)
 LEF         abstract with signal pins on their edges and layers, VDD and VSS on the M8 and M9 mesh,
             obstructions on M1 to M7 outside the keep-out and on M6 and M7 over it
-Liberty     one model for each corner (slow SS, typical TT, fast FF) in the ``func`` mode, with both clocks
-            and an arc for every timed port, each written in a session of its own and without the SDC's drivers
-            and loads
+Liberty     two models for each corner (slow SS, typical TT, fast FF) in the ``func`` mode, a late one for
+            setup and an early one (``_early``) for hold, with both clocks and an arc for every timed port, each
+            corner written in a session of its own and without the SDC's drivers and loads
 netlist     the final Verilog netlist with scan (built, not committed)
 SPEF        parasitics of the final routing, one file for each corner from the kit's one set of extraction rules
             (built, not committed)
@@ -149,12 +149,35 @@ macro map   instance, macro, bank, rows or words, place and orientation of each 
 
 Two of the project's own checks run on the views with ``make check-views``. ``scripts/check_abstract.tcl`` reads the
 abstract and checks that the keep-out is open on M1 to M5, that each signal pin lies on its edge and layer, and
-that VDD and VSS have shapes on M8 and M9. ``scripts/model_agreement.tcl`` times one path of each port group
-through each Liberty model and through the flat layout at the same corner and requires them to agree within
-3 ps. ``make test-views`` shows both refusing bad inputs.
+that VDD and VSS have shapes on M8 and M9. ``scripts/model_agreement.tcl`` times every port of the port groups
+through each corner's models and through the flat layout at the same corner, setup through the late model and
+hold through the early one, and requires each slack to agree within 3 ps. Hold is compared on the early
+clock-to-output at the outputs and on the models' hold checks at the inputs. ``make test-views`` shows both checks
+refusing bad inputs, among them a late model offered as the early one.
 
-The models give the late clock-to-output for hold too, so output hold reads better through a model than in the
-flat layout, by 6 to 38 ps (``delta_ready`` at the slow corner is the largest). The top level must not take
-output hold from the models without that allowance.
+OpenROAD's ``write_timing_model`` writes the late clock-to-output only, so output hold read through a late model
+is better than in the flat layout. Each corner's session therefore also writes an early model, such as
+``occupancy_monitor_SS_early.lib``. It is a copy of the late model in which each clock-to-output arc and output
+transition is moved to the flat layout's early arrival and slew at that output. The input setup and hold checks
+are the same in both models, since ``write_timing_model`` already takes the largest hold margin. The top level
+reads the late model for setup and the early one for hold, with ``-corner`` added when it loads several corners.
+
+.. code-block:: tcl
+
+   read_liberty -max occupancy_monitor_SS.lib
+   read_liberty -min occupancy_monitor_SS_early.lib
+
+The table gives the hold slack through the models less that of the flat layout, on the views of the release
+build's ``7_eco`` layout (release 1.0). The first column reads the late model for hold, as the models were read
+before the early ones were written, and the second the early model written from the same views. Setup agreed
+within 0.7 ps at every corner.
+
+=======  =========================================  ==============================
+Corner   Output hold, late model read for hold      Hold, early model, all ports
+=======  =========================================  ==============================
+slow     up to +38.2 ps (``delta_ready``)           -0.7 to 0.0 ps
+typical  up to +26.9 ps (``delta_ready``)           -0.6 to 0.0 ps
+fast     up to +20.1 ps (``delta_ready``)           -0.7 to 0.0 ps
+=======  =========================================  ==============================
 
 .. include:: macro_map.rst

@@ -21,7 +21,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/route_global.tcl $(BACKEND_COMMON)
 # Detailed route and fill
 route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COMMON)
-	$(OPENROAD) -log $(BUILD)/logs/5_2_route.log flow/route_detail.tcl
+	$(OPENROAD_ROUTE) -log $(BUILD)/logs/5_2_route.log flow/route_detail.tcl
 
 # Final database, DEF, netlist, parasitics, GDS and picture
 final: $(BUILD)/6_final.gds
@@ -29,50 +29,52 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py 
                       $(BACKEND_COMMON)
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
-# Timing ECO on the routed database, in four rounds, each a repair and legalization followed by routing of the
-# touched nets only. The first round repairs the finish stage. The second repairs the routed and extracted first
-# round and mends the clock tree nets that routing took over the slew limit. Its repair times the new tree nets on
-# estimates, so the third round repairs again on the extracted tree, and the fourth repairs what the routing of
-# the third cost.
+# Timing ECO on the routed database, in up to four rounds, each a repair and legalization followed by routing of
+# the touched nets only. A round whose layout already meets its trigger (setup and hold at both corners over
+# ECO_TRIGGER_PS, no slew or capacitance miss and, where the round mends the tree, no tree pin over
+# ECO_CLOCK_TRIGGER_PS) changes nothing and copies its outputs, so the later rounds cost minutes once one has
+# landed. The first round repairs the finish stage and mends the tree nets that routing took over the slew limit;
+# the second repairs the routed and extracted first round, its tree included, and the third and fourth what the
+# routing of the round before cost.
+ECO_TRIGGER_PS       := 3
+ECO_CLOCK_TRIGGER_PS := 58
 CTS_COMMON := flow/clock_procs.tcl
 ECO_ROUTE  := flow/eco_route.tcl flow/eco_route.sh
+ECO_ENV    := ECO_TRIGGER_PS=$(ECO_TRIGGER_PS) ECO_CLOCK_TRIGGER_PS=$(ECO_CLOCK_TRIGGER_PS)
 eco: $(BUILD)/7_eco.gds
 eco-repair: $(BUILD)/7_eco_repaired.odb
+
+# The first round holds the tree to 55 ps at the slow corner against the 60 ps limit, since routing the tree's
+# changes took up to 5 ps more
 $(BUILD)/7_1_eco_repaired.odb: $(BUILD)/6_final.gds flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=0 ECO_CLOCK_SLEW_PS=0 \
-	  $(OPENROAD) -log $(BUILD)/logs/7_1_eco.log flow/eco.tcl
+	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	  ECO_CLOCK_SLEW_PS=55 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_1_eco.log flow/eco.tcl
 
 $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
-	sh flow/eco_route.sh $(BUILD) 7_1_eco 0 "$(OPENROAD)"
+	sh flow/eco_route.sh $(BUILD) 7_1_eco 0 "$(OPENROAD_ROUTE)"
 
-# The second round keeps 15 ps of setup, since the first round lost 8 of its 10 ps to the routing of its changes,
-# and holds the tree to 55 ps at the slow corner against the 60 ps limit for the same reason.
+# The second round keeps 15 ps of setup, since a first round lost 8 of its 10 ps to the routing of its changes.
+# Its tree edits make drivers stronger only, so the extracted wires stay valid.
 $(BUILD)/7_2_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
 	ECO_FROM=7_1_eco ECO_TO=7_2_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
-	  ECO_CLOCK_SLEW_PS=55 \
-	  $(OPENROAD) -log $(BUILD)/logs/7_2_eco.log flow/eco.tcl
+	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_2_eco.log flow/eco.tcl
 
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
-	sh flow/eco_route.sh $(BUILD) 7_2_eco 0 "$(OPENROAD)"
+	sh flow/eco_route.sh $(BUILD) 7_2_eco 0 "$(OPENROAD_ROUTE)"
 
-# The third round repairs again on the extracted tree, where it only makes tree drivers stronger.
 $(BUILD)/7_3_eco_repaired.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
 	ECO_FROM=7_2_eco ECO_TO=7_3_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
-	  ECO_CLOCK_SLEW_PS=0 \
-	  $(OPENROAD) -log $(BUILD)/logs/7_3_eco.log flow/eco.tcl
+	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_3_eco.log flow/eco.tcl
 
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
-	sh flow/eco_route.sh $(BUILD) 7_3_eco 0 "$(OPENROAD)"
+	sh flow/eco_route.sh $(BUILD) 7_3_eco 0 "$(OPENROAD_ROUTE)"
 
-# The fourth round repairs what the routing of the third round's changes cost, which on the clean build left one
-# input port's hold path at -4.5 ps at the slow corner.
 $(BUILD)/7_eco_repaired.odb: $(BUILD)/7_3_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
 	ECO_FROM=7_3_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
-	  ECO_CLOCK_SLEW_PS=0 \
-	  $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb $(ECO_ROUTE) flow/stream_gds.py flow/layout_image.py $(BACKEND_COMMON)
-	sh flow/eco_route.sh $(BUILD) 7_eco 1 "$(OPENROAD)"
+	sh flow/eco_route.sh $(BUILD) 7_eco 1 "$(OPENROAD_ROUTE)"
 
 # Hand-off views; each corner's Liberty comes from a session of its own, and the scan shift mode's constraints
 # from one more
@@ -132,6 +134,8 @@ test-checks: $(BUILD)/7_eco.gds
 # the project's checks
 signoff:
 	rm -rf $(BUILD)
+	mkdir -p $(BUILD)/reports
+	date -u +%Y-%m-%dT%H:%M:%SZ > $(BUILD)/reports/started.txt
 	$(MAKE) eco views macro-views
 	$(MAKE) signoff-run
 
@@ -139,7 +143,7 @@ signoff:
 # that one run shows every miss; the target fails if any of them failed.
 signoff-run:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
@@ -153,7 +157,7 @@ RELEASE_RUN    ?= the build in $(BUILD)
 .PHONY: signoff-run release
 release:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) -j $(SIGNOFF_THREADS) || status=1; \
 	python3 scripts/release_record.py --report $(RELEASE_OUT)/report.json --views $(VIEWS) \
 	  --commit $$(git rev-parse --short HEAD) --run "$(RELEASE_RUN)" --out $(RELEASE_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \

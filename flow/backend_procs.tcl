@@ -102,10 +102,12 @@ proc write_stage_gds {stage} {
 # repair_timing leaves hold misses where the driver also feeds a path with little setup slack, as a flop's QN does
 # when it drives the next scan input and its functional loads. A delay cell placed at the endpoint delays only that
 # pin, so each endpoint still short of the margin gets one, as long as the endpoint itself has the setup slack.
-# On a placed design each round is legalized and estimated again; on a routed one the new cells are legalized later.
+# Each round is legalized and its wires estimated again on placement or on incremental global routes; on a routed
+# design (estimate none) the new cells are legalized later.
 # Slacks and the -slack_max bound are in the Liberty time unit, ps for the kit, as OpenSTA's commands take and give
 # them; the margin is compared with them directly.
-proc repair_hold_at_pins {margin_ps rounds {legalize 1}} {
+proc repair_hold_at_pins {margin_ps rounds {estimate placement}} {
+    if {$estimate ni {placement global_routing none}} { error "repair_hold_at_pins: no estimate $estimate" }
     set block [ord::get_db_block]
     set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
     unset_dont_use [get_lib_cells $delay_cells]
@@ -142,9 +144,14 @@ proc repair_hold_at_pins {margin_ps rounds {legalize 1}} {
         puts "repair_hold_at_pins: round $round, [dict size $pins] pins short of ${margin_ps} ps, $count delay cells"
         incr added $count
         if {!$count} break
-        if {$legalize} {
+        if {$estimate eq "placement"} {
             detailed_placement
             estimate_parasitics -placement
+        } elseif {$estimate eq "global_routing"} {
+            global_route -start_incremental
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
         }
     }
     set_dont_use [get_lib_cells $delay_cells]

@@ -1,11 +1,13 @@
 # Timing ECO on a routed database: repair on extracted parasitics and legalize; flow/eco_route.tcl routes what changed
 #
-# Four rounds: the first on the finish stage (6_final to 7_1_eco); the second on the routed and extracted first
-# round (7_1_eco to 7_2_eco), which also mends clock tree nets whose slew routing raised over the limit; the third
-# (7_2_eco to 7_3_eco) on the extracted tree that the second changed; the fourth (7_3_eco to 7_eco) on what the
-# third's routing moved. flow/backend.mk names the stages and margins.
+# Up to four rounds: the first on the finish stage (6_final to 7_1_eco), which also mends clock tree nets whose
+# slew routing raised over the limit; the second (7_1_eco to 7_2_eco) on the routed and extracted first round and
+# its tree; the third and fourth (to 7_3_eco and 7_eco) on what the routing of the one before moved. A round whose
+# layout meets its trigger changes nothing. flow/backend.mk names the stages and margins.
 #   ECO_FROM, ECO_TO        stage read (its .odb and .spef) and stage written (ECO_TO_repaired.odb, ECO_TO.guide)
 #   ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS
+#   ECO_TRIGGER_PS          setup and hold under this at either corner start a repair
+#   ECO_CLOCK_TRIGGER_PS    a tree pin over this slew at the slow corner starts a repair, where the round mends the tree
 #   ECO_CLOCK_DRIVE_PS      tree nets with a pin over this slew at the slow corner get a stronger driver of the
 #                           same kind; 0 leaves the drivers as they are
 #   ECO_CLOCK_SLEW_PS       tree nets with a load still over this slew get a second driver or a repeater; 0 leaves
@@ -13,7 +15,8 @@
 
 source flow/platform.tcl
 source flow/backend_procs.tcl
-foreach name {ECO_FROM ECO_TO ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVE_PS ECO_CLOCK_SLEW_PS} {
+foreach name {ECO_FROM ECO_TO ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVE_PS ECO_CLOCK_SLEW_PS ECO_TRIGGER_PS
+              ECO_CLOCK_TRIGGER_PS} {
     if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
 set from $::env(ECO_FROM)
@@ -22,6 +25,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set clock_drive_limit $::env(ECO_CLOCK_DRIVE_PS)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set trigger $::env(ECO_TRIGGER_PS)
+set clock_trigger $::env(ECO_CLOCK_TRIGGER_PS)
 
 read_kit_libs {slow fast}
 read_db [checkpoint $from]
@@ -30,18 +35,74 @@ set_kit_rc
 set_kit_dont_use
 
 set block [ord::get_db_block]
-file delete $results/${to}_pins.txt
+file delete $results/${to}_pins.txt $results/${to}.unchanged
+
+# Fillers go and the incremental global route starts ahead of the estimate below, since the estimator refuses a
+# repair (EST-0104) once the database has changed under it
+remove_fillers
+global_route -start_incremental
 
 # Parasitics per corner, then the constraints
+# A pin that the repair adds to an extracted net is not in the net's extracted network, and without an estimate
+# OpenSTA timed it at the driver with no wire: a delay cell at a far load of an input port's buffer read 15 ps
+# less hold at that load instead of 30 ps more, so the rounds stacked up to three cells on a pin. Every net is
+# therefore estimated on placement first and then takes the stage's extraction, so that a net the repair changes
+# falls back to Steiner wires; its other loads then read 1 to 8 ps early, the safe side for hold.
 # The kit has one set of extraction rules, so both corners read the stage's extraction. The SDC comes after it,
 # since the port budgets take the register nearest the mean clock arrival as their reference: read before the
 # parasitics, that choice was made on bare wires and fell on a register whose late arrival was 9.6 ps earlier
 # than the one that sign-off picks, and the flow read input setup 9.6 ps better than sign-off.
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
     read_spef -corner $corner $results/$from.spef
 }
 read_mode_constraints func
 report_stage ${to}_before
+
+# Trigger
+# A round repairs only what the layout misses: setup or hold under the trigger at a corner, a slew or capacitance
+# limit, or a tree pin over the clock drive limit. Otherwise the stage read goes on as it is, fill included, and
+# the routing session copies its outputs, so that a round with nothing to do costs minutes, not a detailed route.
+# OpenSTA's fanout count crashes the session here (signal 11 in CheckFanouts), so fanout is left to sign-off.
+proc clock_net_slew_ps {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set worst [expr {max($worst, [pin_slew_ps $iterm])}] }
+    }
+    return $worst
+}
+source flow/clock_procs.tcl
+set misses {}
+foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    foreach {kind min_max} {setup max hold min} {
+        set slack [expr {1e12 * [sta::worst_slack_scene $scene $min_max]}]
+        if {$slack < $trigger} { lappend misses [format "%s %s %.1f ps" $corner $kind $slack] }
+    }
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} { lappend misses "$count $kind limit misses" }
+}
+# The tree's trigger lies between the drive limit that the edits aim at and the 60 ps limit, since a net behind
+# a clock gate that is already at its strongest stays a little over the drive limit
+if {$clock_drive_limit > 0 || $clock_slew_limit > 0} {
+    set worst_clock 0.0
+    foreach clock_net [sta::find_all_clk_nets] {
+        set worst_clock [expr {max($worst_clock, [clock_net_slew_ps [$block findNet [$clock_net getName]]])}]
+    }
+    if {$worst_clock > $clock_trigger} { lappend misses [format "clock slew %.1f ps" $worst_clock] }
+}
+if {![llength $misses]} {
+    puts [format "eco: %s meets the %.1f ps trigger and every limit; %s is %s unchanged" $from $trigger $to $from]
+    set marker [open $results/${to}.unchanged w]
+    puts $marker "$from meets the trigger of $trigger ps"
+    close $marker
+    # The copy takes the time it is made, not the stage's, so that make keeps the stages after it
+    file copy -force [checkpoint $from] [checkpoint ${to}_repaired]
+    file mtime [checkpoint ${to}_repaired] [clock seconds]
+    exit
+}
+puts "eco: repair for [join $misses {, }]"
 
 # Cells as routed: master, place and the signal net on each pin
 proc signal_nets {inst} {
@@ -58,24 +119,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
 }
 
-remove_fillers
-global_route -start_incremental
 
 # Clock tree drivers
 # A clock gate or a macro's clock buffer whose own output is over the limit is too weak for its net. A stronger
 # cell of the same kind fixes that without a new net, so the extracted wires stay valid for the repair below.
 set clock_buffer BUFx12f_ASAP7_75t_L
-source flow/clock_procs.tcl
 set stronger {
     ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
     ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-}
-proc clock_net_slew_ps {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set worst [expr {max($worst, [pin_slew_ps $iterm])}] }
-    }
-    return $worst
 }
 if {$clock_drive_limit > 0} {
     set resized {}
@@ -147,7 +198,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
     puts "eco: hold repair stopped: $message"
 }
 set_nets_dont_touch $input_nets 0
-repair_hold_at_pins $hold_margin 3 0
+repair_hold_at_pins $hold_margin 3 none
+puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance limit misses"
 
 # Only new and resized cells move; every other cell is locked through legalization
 foreach inst [$block getInsts] {

@@ -9,6 +9,36 @@ foreach name {ECO_STAGE ECO_FINAL} {
     if {![info exists ::env($name)]} { error "eco_route: $name is not set" }
 }
 set stage $::env(ECO_STAGE)
+
+# GDS and the layout picture of the last round
+proc write_final_views {stage} {
+    global results keepout_size keepout_routing_layers
+    write_stage_gds $stage
+    file mkdir runs
+    exec env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd layout=$results/$stage.gds \
+        -rd lefs=[join [memory_lefs]] -rd keepout=$keepout_size -rd keepout_layers=[join $keepout_routing_layers] \
+        -rd out=runs/layout.png -rd width=900 >@ stdout 2>@ stderr
+}
+
+# A round whose layout met its trigger changed nothing, and its outputs are those of the stage it read
+set marker $results/${stage}.unchanged
+if {[file exists $marker]} {
+    set channel [open $marker r]
+    set from [lindex [split [string trim [read $channel]]] 0]
+    close $channel
+    puts "eco_route: $stage is $from unchanged, no routing"
+    # The copies take the time they are made, not the stage's, so that make keeps the stages after them
+    foreach suffix {.odb .def .v .spef} {
+        file copy -force $results/$from$suffix $results/$stage$suffix
+        file mtime $results/$stage$suffix [clock seconds]
+    }
+    foreach suffix {.txt .setup.txt .hold.txt .skew.txt} {
+        file copy -force $reports/$from$suffix $reports/$stage$suffix
+    }
+    if {$::env(ECO_FINAL)} { write_final_views $stage }
+    exit
+}
+
 read_kit_libs {slow fast}
 read_db [checkpoint ${stage}_repaired]
 set ::clock_tree_built 1
@@ -85,10 +115,4 @@ foreach corner [sta::scenes] {
 read_mode_constraints func
 report_stage $stage
 
-# GDS and the layout picture of the last round
-if {!$::env(ECO_FINAL)} { exit }
-write_stage_gds $stage
-file mkdir runs
-exec env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py -rd layout=$results/$stage.gds \
-    -rd lefs=[join [memory_lefs]] -rd keepout=$keepout_size -rd keepout_layers=[join $keepout_routing_layers] \
-    -rd out=runs/layout.png -rd width=900 >@ stdout 2>@ stderr
+if {$::env(ECO_FINAL)} { write_final_views $stage }

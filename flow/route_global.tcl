@@ -49,8 +49,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
 
-# Setup only: hold was repaired on the tree with a margin, and hold repair on global-route parasitics reroutes
-# every net it touches, which ran for over ten minutes at 20,000 cells. The ECO stage repairs what extraction shows.
 estimate_parasitics -global_routing
 set setup_wns [tcl::mathfunc::min 0.0 {*}[lmap corner [sta::scenes] { sta::worst_slack_scene [sta::find_scene $corner] max }]]
 if {$setup_wns < 0} {
@@ -58,6 +56,54 @@ if {$setup_wns < 0} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing.rpt
+}
+
+# Hold on global-route parasitics
+# The tree stage's hold rests on placement estimates. On global routes the clock wires read longer, and the fast
+# corner went from +10.0 to -18.9 ps by the end of this stage, and to -24.5 ps after extraction, so every routed
+# layout needed several ECO rounds. Hold is repaired here with 15 ps in hand for the 6 to 10 ps that detailed
+# routing took, keeping 5 ps of setup, and away from the input ports' nets as on the tree; the endpoint delay
+# cells take what that leaves.
+# The repair reads a snapshot of the global-route estimate, with the nets it changes on placement estimates, as
+# the ECO rounds do with their extraction: repairing on live global routes reroutes each changed net at every
+# move, and ran single-threaded for over 15 minutes without finishing its first pass.
+# The incremental global route starts ahead of the repair, so that it follows every net that the repair makes.
+estimate_parasitics -global_routing -spef_file $results/5_1_grt_estimate.spef
+report_stage 5_1_grt_before_hold
+set estimates [lsort [glob -nocomplain $results/5_1_grt_estimate*.spef]]
+puts "route_global: global-route estimate in [join $estimates {, }]"
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+    set estimate [lsearch -inline -glob $estimates *$corner*]
+    if {$estimate eq ""} {
+        if {[llength $estimates] != 1} { error "route_global: no global-route estimate for corner $corner" }
+        set estimate [lindex $estimates 0]
+    }
+    read_spef -corner $corner $estimate
+}
+report_stage 5_1_grt_hold_snapshot
+set input_nets [port_input_nets]
+set_nets_dont_touch $input_nets 1
+if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 5} message]} {
+    puts "route_global: hold repair stopped: $message"
+}
+set_nets_dont_touch $input_nets 0
+puts "route_global: [repair_hold_at_pins 15 3 none] delay cells at hold endpoints"
+report_stage 5_1_grt_hold_repaired
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_hold.rpt
+file delete {*}$estimates
+
+# Setup again on the live estimate, since the snapshot read setup about 12 ps better than the live global routes
+# while it read hold within 0.3 ps
+estimate_parasitics -global_routing
+set setup_wns [tcl::mathfunc::min 0.0 {*}[lmap corner [sta::scenes] { sta::worst_slack_scene [sta::find_scene $corner] max }]]
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing_2.rpt
 }
 
 # Antennas

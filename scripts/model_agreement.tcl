@@ -1,5 +1,5 @@
-# Port slacks of one corner through the flat layout (netlist and parasitics) or through the block's timing model,
-# one side a session, and on the model side their comparison
+# Port slacks of one corner through the flat layout (netlist and parasitics) or through the block's late and early
+# timing models, one side a session, and on the model side their comparison
 #
 # VIEWS=DIR CORNER=slow|typical|fast SIDE=layout|model OUT=DIR [TOLERANCE_PS=3] openroad -exit scripts/model_agreement.tcl
 
@@ -29,8 +29,10 @@ set netlist $views/$design.v
 set parasitics $views/${design}_$name.spef
 set abstract $views/$design.lef
 set model $views/${design}_$name.lib
+set early_model $views/${design}_${name}_early.lib
 set layout_slacks $out/$corner.layout.txt
-set inputs [expr {$side eq "layout" ? [list $netlist $parasitics] : [list $netlist $abstract $model $layout_slacks]}]
+set inputs [list $netlist $parasitics]
+if {$side eq "model"} { set inputs [list $netlist $abstract $model $early_model $layout_slacks] }
 foreach path $inputs {
     if {![file readable $path]} {
         puts "model_agreement: FAIL: cannot read $path"
@@ -39,7 +41,6 @@ foreach path $inputs {
 }
 
 # Port groups
-# Hold is compared at the inputs only, because the model gives the late clock-to-output alone.
 set groups {
     delta_in        {input  {delta_valid[*] delta_queue[*] delta_length[*]}}
     delta_ready     {output {delta_ready}}
@@ -128,8 +129,7 @@ proc report_group_paths {path worst} {
         set channel [open $path a]
         puts $channel "Group $group, port $port"
         close $channel
-        set checks [expr {[lindex [dict get $groups $group] 0] eq "input" ? {max min} : {max}}]
-        foreach check $checks {
+        foreach check {max min} {
             report_checks -through [get_ports $port] -path_delay $check -format full_clock_expanded \
                 -fields {slew cap} -digits 2 -group_path_count 1 >> $path
         }
@@ -155,9 +155,11 @@ if {$side eq "layout"} {
 }
 
 # Model side, the model under a wrapper with the block's ports
+# The late model times setup and the early model hold, as a top level reads them.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $abstract
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $early_model
 set wrapper $out/$corner.wrapper.v
 set ports [netlist_ports $netlist]
 set channel [open $wrapper w]
@@ -174,9 +176,11 @@ link_design ${design}_model
 read_sdc $constraints
 
 set failures {}
-lassign [model_arcs $model] arcs clocks
-foreach clock [model_missing_clocks $arcs $clocks {core_clk telemetry_clk}] {
-    lappend failures "the model lacks clock $clock"
+foreach {view path} [list model $model "early model" $early_model] {
+    lassign [model_arcs $path] arcs clocks
+    foreach clock [model_missing_clocks $arcs $clocks {core_clk telemetry_clk}] {
+        lappend failures "the $view lacks clock $clock"
+    }
 }
 
 set model_rows [port_slacks]
@@ -189,7 +193,7 @@ report_group_paths $out/$corner.model.paths.txt $worst
 set model_slacks {}
 foreach row $model_rows { dict set model_slacks [lindex $row 1] [lrange $row 2 3] }
 set largest {}
-set output_hold {}
+set worst_port {}
 foreach row $layout_rows {
     lassign $row group port layout_setup layout_hold
     if {![dict exists $model_slacks $port]} {
@@ -197,19 +201,11 @@ foreach row $layout_rows {
         continue
     }
     lassign [dict get $model_slacks $port] model_setup model_hold
-    set checks [list setup $layout_setup $model_setup]
-    if {[lindex [dict get $groups $group] 0] eq "input"} {
-        lappend checks hold $layout_hold $model_hold
-    } elseif {[finite $layout_hold] && [finite $model_hold]} {
-        set difference [expr {$model_hold - $layout_hold}]
-        if {![dict exists $output_hold $group] || abs($difference) > abs([dict get $output_hold $group])} {
-            dict set output_hold $group $difference
-        }
-    }
-    foreach {check layout_value model_value} $checks {
+    foreach {check layout_value model_value} [list setup $layout_setup $model_setup hold $layout_hold $model_hold] {
         if {$layout_value eq "none" && $model_value eq "none"} continue
         if {$layout_value eq "none" || $model_value eq "none"} {
-            lappend failures "$port $check: [expr {$layout_value eq "none" ? "untimed in the layout" : "no arc in the model"}]"
+            set view [expr {$check eq "hold" ? "early model" : "model"}]
+            lappend failures "$port $check: [expr {$layout_value eq "none" ? "untimed in the layout" : "no arc in the $view"}]"
             continue
         }
         set difference [expr {$model_value - $layout_value}]
@@ -220,10 +216,13 @@ foreach row $layout_rows {
         if {![dict exists $largest $group $check] || abs($difference) > abs([dict get $largest $group $check])} {
             dict set largest $group $check $difference
         }
+        if {![dict exists $worst_port $check] || abs($difference) > abs([lindex [dict get $worst_port $check] 3])} {
+            dict set worst_port $check [list $port $model_value $layout_value $difference]
+        }
     }
 }
 
-set summary [list "model_agreement: $corner corner, setup and input hold slack in ps, layout against model"]
+set summary [list "model_agreement: $corner corner, setup and hold slack in ps, layout against late and early model"]
 lappend summary [format "%-15s %-22s %9s %9s %7s %7s %9s %9s %7s %7s" group "worst setup port" layout model diff \
     "max|d|" "hold lay" "hold mod" diff "max|d|"]
 dict for {group entry} $worst {
@@ -243,20 +242,33 @@ dict for {group entry} $worst {
     }
     lappend summary [format "%-15s %-22s %9s %9s %7s %7s %9s %9s %7s %7s" {*}$cells]
 }
-dict for {group difference} $output_hold {
-    lappend summary [format "%-15s output hold, not judged: model minus layout up to %+.1f ps" $group $difference]
-}
 
 if {[llength $worst] != 2 * [dict size $groups]} {
     foreach group [dict keys $groups] {
         if {![dict exists $worst $group]} { lappend failures "group $group: no timed port in the layout" }
     }
 }
+
+# Worst port of each check, for the verdict
+set worst_text {}
+foreach check {setup hold} {
+    if {![dict exists $worst_port $check]} {
+        lappend worst_text "no $check compared"
+        continue
+    }
+    lassign [dict get $worst_port $check] port model_value layout_value difference
+    lappend worst_text [format "worst %s %s, model %.1f ps, layout %.1f ps, %+.1f ps" \
+        $check $port $model_value $layout_value $difference]
+}
+if {![dict exists $worst_port setup] || ![dict exists $worst_port hold]} {
+    lappend failures "setup and hold were not both compared"
+}
 if {[llength $failures]} {
     foreach failure [lrange $failures 0 19] { lappend summary "model_agreement: $failure" }
-    lappend summary "model_agreement: FAIL: $corner corner, [llength $failures] disagreements"
+    lappend summary "model_agreement: FAIL: $corner corner, [llength $failures] disagreements; [join $worst_text {; }]"
 } else {
-    lappend summary "model_agreement: PASS: $corner corner, [llength $layout_rows] ports within ${tolerance} ps"
+    set passed "[llength $layout_rows] ports within ${tolerance} ps for setup and hold"
+    lappend summary "model_agreement: PASS: $corner corner, $passed; [join $worst_text {; }]"
 }
 set channel [open $out/$corner.agreement.txt w]
 puts $channel [join $summary \n]

@@ -48,7 +48,7 @@ expect_failure abstract_missing "cannot read" tclsh scripts/check_abstract.tcl "
 # one clock pin no longer marked
 faults=$cases/model_faults
 mkdir -p "$faults"
-for file in occupancy_monitor.v occupancy_monitor.lef occupancy_monitor_TT.spef; do
+for file in occupancy_monitor.v occupancy_monitor.lef occupancy_monitor_TT.spef occupancy_monitor_TT_early.lib; do
     ln -sfn "$(realpath "$views/$file")" "$faults/$file"
 done
 rm -f "$faults/occupancy_monitor_TT.lib"
@@ -58,6 +58,23 @@ expect_failure model_faults "delta_ready setup: model .* ps, layout .* ps, -[0-9
 expect_line model_faults "config_in_data\[5\] setup: no arc in the model"
 expect_line model_faults "the model lacks clock telemetry_clk"
 expect_failure model_missing "cannot read" sh scripts/model_agreement.sh "$missing" "$cases/model_missing" typical
+
+# Hold through the models, on a copy of the typical views that offers the late model as the early one, as the
+# models gave it before the early view, and on one without an early model
+late=$cases/model_late_as_early
+bare=$cases/model_no_early
+mkdir -p "$late" "$bare"
+for file in occupancy_monitor.v occupancy_monitor.lef occupancy_monitor_TT.spef occupancy_monitor_TT.lib; do
+    ln -sfn "$(realpath "$views/$file")" "$late/$file"
+    ln -sfn "$(realpath "$views/$file")" "$bare/$file"
+done
+ln -sfn "$(realpath "$views/occupancy_monitor_TT.lib")" "$late/occupancy_monitor_TT_early.lib"
+rm -f "$bare/occupancy_monitor_TT_early.lib"
+expect_failure model_late_as_early "delta_ready hold: model .* ps, layout .* ps, +[0-9.]* ps apart" \
+    sh scripts/model_agreement.sh "$late" "$cases/model_late_as_early_agreement" typical
+expect_line model_late_as_early "FAIL: typical corner, .* worst hold delta_ready, model"
+expect_failure model_no_early "cannot read .*occupancy_monitor_TT_early.lib" \
+    sh scripts/model_agreement.sh "$bare" "$cases/model_no_early_agreement" typical
 
 # Scan shift constraints, written from a copy of the shift SDC that holds the scan enable low
 mkdir -p "$cases/shift_tree/constraints" "$cases/shift_tree/results/views"
