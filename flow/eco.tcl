@@ -186,6 +186,18 @@ if {$clock_slew_limit > 0} {
     foreach edit $edits { puts "eco:   $edit" }
 }
 
+# Parasitics after the tree edits
+# The edits change the database outside the resizer, and the estimator then refuses every repair (EST-0104). The
+# nets are estimated again and take the stage's extraction once more, so that the new tree nets run on estimates
+# and the others on their extraction. A split tree net keeps its old extraction, wires to the loads that it gave
+# up included, which makes its driver read slow.
+if {$clock_drive_limit > 0 || $clock_slew_limit > 0} {
+    estimate_parasitics -placement
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $results/$from.spef
+    }
+}
+
 # Repair
 # The repair keeps setup and hold in hand for the difference between this extraction and the next. Hold repair
 # keeps off the input ports' nets and keeps the setup margin on what it delays, so that no hold buffer lands
