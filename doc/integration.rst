@@ -128,8 +128,10 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layout (``7_eco``) into ``build/occupancy_monitor/views``.
-The abstract and the three late timing models are committed in ``views/``, and sign-off compares the committed
-copies with the ones that its run built. The pin and macro tables below are generated from the same views.
+The abstract and the six timing models, a late and an early one for each corner, are committed in ``views/``,
+and sign-off compares the committed copies with the ones that its run built. The committed models come from the
+trial build of ``724820a`` and the pin and macro tables below from release 1.0's views; the pins and the abstract
+are the same in both.
 
 ==========  =================================================================================================
 View        Content

@@ -9,11 +9,28 @@ carries 16 of them. The specification and interface are in `doc/`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the GDS of the release build after its fourth ECO round, `7_eco` (`runs/release_build.rst`),
+The picture is the GDS of the trial build of `724820a` after its last ECO round, `7_eco` (`runs/build_time.rst`),
 drawn by `flow/layout_image.py`: queue macros in pairs along the north and south edges, histogram macros against
 the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
+
+**The head of main is not released yet; release 1.0 (below) is the last signed-off commit.** Release 1.0.1 is to
+be one `make signoff` of one commit from a clean checkout, finished within a working session, with early timing
+models for hold. The flow changes for it are in `eb9ae03` and `724820a` (`runs/build_time.rst`): hold repair at
+global route, ECO rounds that repair only below a 3 ps trigger and time the nets they change on placement
+estimates, 12 threads a stage (10 for detailed routing, 15 for sign-off), and an early Liberty model for each
+corner, which `scripts/model_agreement.tcl` now checks for hold as well as setup (`doc/integration.rst`).
+
+The clean run of `eb9ae03` stopped in its first ECO round after 1 h 57 min (EST-0104 after the round's tree
+edits), which `724820a` fixes. The same build went on from its finish stage with `724820a` as a trial: two ECO
+rounds routed and landed at setup +14.0 ps and hold +18.9 / +8.1 ps (slow / fast, the flow's own extraction),
+and the last two rounds found nothing to do. Its sign-off run (`signoff run --record -j 15`, 85 minutes) passed 28 checks and failed
+only `rebuilt`, since the committed Liberty views were still release 1.0's three; the six new ones are committed
+now. It read setup +14.0 / +184.2 / +268.2 ps and hold +18.9 / +13.8 / +8.1 ps at the slow, typical and fast
+corners, IR drop 1.44% and power 52.1 mW, with 190,485 placed cells. Since the scripts changed during the run, it is not
+the release. The release needs a clean run of the head, about 5 h 20 min through sign-off on the trial's stage times, and then
+`make release`, which did not fit in what was left of this session.
 
 **Release 1.0 is commit `3b34e52`, signed off: SIGNOFF PASS with the release bars.** `make release` on the
 release build at that commit passed 30 checks (frozen, antenna, levels and faults not applicable), comparing its
@@ -31,8 +48,10 @@ scan shift constraints view was added at `3b34e52` and built on the same layout.
 passed 29 checks (record not applicable) in 85 minutes, and `runs/signoff.csv` holds its figures. The project's
 own checks (`make checks check-views`) pass on this layout: macro release, SLVT share, keep-out, bank read slack
 (worst 9.0 ps, bank 7 macro 0), the scan shift through 24 chains, reset outputs, clock slew at three corners in
-both modes, the abstract and the model agreement. The committed views (`views/`), the picture above and the
-tables in `runs/` and `doc/` are this build's.
+both modes, the abstract and the model agreement. The tables in `runs/` and `doc/` are this build's, and so were
+the views and the picture until the trial build of `724820a` replaced them: `views/` now holds that build's
+abstract (equal to release 1.0's) and its late and early Liberty models, so that a clean run of the head can be
+compared with them. Release 1.0's views are in `3b34e52` and their checksums in `runs/release.rst`.
 
 `make test-views`, which the release target does not run, failed one of its 19 cases at `3b34e52`. The new
 shift constraints case gave its session a relative path, so the session could not find the views. The case was
@@ -120,38 +139,38 @@ this figure.
 
 ## Open items
 
+- Release 1.0.1 is not made: no clean `make signoff` of one commit has run through with the present flow (see
+  Status), and the 5-hour target for the whole run with the project's checks is not shown. The trial's stages add
+  up to about 5 h 20 min through sign-off; the DRT-1231 stops (39 minutes), the second routed ECO round after the
+  first round's tree edits (52 minutes) and sign-off (85 minutes) limit it (`runs/build_time.rst`).
 - Release 1.0 was not made by one `make signoff` from a clean checkout of the release commit (see Status). Its
   layout comes from a clean checkout of `6c41ee0` with a fourth ECO round added during the build, and the record
   and release sign-off runs were made at `ecd566f` and `3b34e52` on that build. Both runs passed.
 - The first three ECO rounds of the release build ended their repair with hold near zero at the slow corner (1.3,
-  0.8 and 0.0 ps) rather than at their 10 ps margin, and the tree stage at 1.0 ps. The cause is shown in
-  `runs/eco_hold_margin.rst`: the endpoint delay cells (`repair_hold_at_pins`) scaled OpenSTA's times as seconds
-  where OpenSTA gives ps, so they took only pins under 0 ps. The fix came after release 1.0 and is in the flow
-  now. With the fix, a run from the release build's placement (`3_3_place`) went through the tree stage, both
-  routes, the finish stage and the first ECO round. The tree stage reached 13.4 ps slow and 10.0 ps fast hold, against 1.0 and
-  0.1 ps, with 3,835 delay cells in place of 1,309. The finish stage read setup -0.0 ps against -19.5 ps, and
-  slow and fast hold totals of -25 and -260 ps against -245 and -1,274 ps. The first ECO round's repair reached
-  setup +10.2 ps and hold +12.4 / +10.0 ps, against +10.9 and +1.3 / +2.0 ps. Its routing
-  still took one endpoint a corner to -9.4 ps slow and -19.3 ps fast hold, against -12.8 and -20.7 ps. No whole build or sign-off
-  has been run with the fix, so the present flow's signed-off results are not known. In the ECO rounds, each
-  delay cell on an input port net also made the other loads of that net read 18 to 33 ps earlier in the
-  session. The readings imply that the net's extracted wire is dropped, but that was not traced, so the rounds
-  stack up to three cells on a pin.
-- ECO routing stops on pins without an access point (DRT-1231) at least once in every round, each attempt
-  costing 7 to 30 minutes before it stops. The retry reroutes the nets of the cells within 2 um of the pin and
-  has always gone through by the third attempt. The release build stopped on the same pins as the staged build
-  in each round (`runs/release_build.rst`), so the fault follows those cells' placement and repair.
-- The second ECO round times its new clock tree nets on estimates, and its routing left fast hold at -11.2 ps;
-  the third round repaired it on the extracted tree. A tree built to the limit at the clock tree stage would
-  need no tree change after routing.
+  0.8 and 0.0 ps) rather than at their 10 ps margin. The cause was a units fault in the endpoint delay cells
+  (`runs/eco_hold_margin.rst`), fixed after release 1.0. Two more causes of ECO rounds that lose their margin in
+  routing are now fixed as well (`runs/build_time.rst`): global route repairs hold on its own estimate, and an ECO
+  round times the nets it changes on placement estimates, where a new pin on an extracted net had been timed with
+  no wire and the rounds had stacked up to three delay cells on a pin. On the head's finish stage, the first ECO
+  round's routed extraction then landed at +3.4 / +5.8 ps hold, against -9.4 / -19.3 ps before.
+- ECO routing stops on pins without an access point (DRT-1231), each stop costing 13 to 15 minutes, and a round
+  has needed up to two. The stopped pins' cells, their neighbours and their nets were the same before and after the
+  ECO's repair, and a round with a different repair stopped on the same pins (`runs/build_time.rst`). From the
+  router's source, a wire that meets a pin in one routing worker while its access points lie in the next one stops
+  the route; this was read, not traced inside the router, and its fix lies in the router. The flow keeps the
+  retry, logs each attempt, and repairs only in the rounds that miss their trigger.
+- The ECO round that mends the tree times its new tree nets on estimates, and in release 1.0's build its routing
+  left fast hold at -11.2 ps, which the next round repaired on the extracted tree. A tree built to the limit at the
+  clock tree stage would need no tree change after routing.
+- The tree stage's hold repair inserts 14,111 hold buffers and 3,835 delay cells. Four in five sit on scan shift
+  hops, and 7,637 serve endpoints that met hold before them and were delayed only to the 15 ps margin
+  (`runs/hold_buffers_cts.rst`). The margin covers the clock wires that read longer at global route; a smaller one
+  could save about 5,000 cells, which was not built.
 - Worst setup at the slow corner (+9.0 ps) and the worst bank read path rest on the macros' typical-only view
   with a 10% derate, so they are estimates.
 - Port registers of `core_clk` lie from -32.3 to +1.1 ps of the registers' mean arrival at the slow corner
   (`scripts/port_clocks.tcl`, `doc/integration.rst`), within sign-off's 62.5 ps; the tree stage's tap search
   moved none of them.
-- Hold repair after the tree inserts 14,111 buffers and 1,309 delay cells, since it keeps 50 ps of setup on
-  every path that it delays, and the four ECO rounds add 4,901 hold buffers and 24 delay cells more (release
-  build, stage logs).
 - Size: the design is more than three times the planned 50,000 instances (see Size).
 - Scan stitching leaves the old constant net named `scan_out[0]` in `3_2_stitch`; placement removes it, and the
   final netlist traces clean.
@@ -167,8 +186,6 @@ this figure.
   masks the word while its valid is low. The two proofs compose, by an argument made by hand, to equal outputs
   at the block's functional ports; a scan unload after a core reset still shows the word. No bench run can
   catch the first two. The three stay listed (`formal/README.rst`, Surviving mutants).
-- The models give the late clock-to-output for hold too, which reads output hold 6 to 38 ps better than the
-  flat layout (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -180,7 +197,7 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
-| `make signoff` | the whole flow from an empty build folder to GDS, the four ECO rounds and views, then `make signoff-run` (about eight hours on 8 threads) |
+| `make signoff` | the whole flow from an empty build folder to GDS, up to four ECO rounds and views, then `make signoff-run` (about 5 h 20 min through sign-off on the trial's stage times, `runs/stage_times.rst`) |
 | `make signoff-run` | the sign-off run with `--record` and the project's checks on the build as it stands |
 | `make release` | the sign-off run with the release bars on the build as it stands, its record in `runs/release.rst` (`scripts/release_record.py`: verdict, figures, view checksums) and the project's checks; the record run and the build's views must be committed first |
 | `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
