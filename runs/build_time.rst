@@ -227,3 +227,8 @@ IR drop                     1.44% (10.1 mV)
 power                       52.1 mW
 placed cells                190,485
 ==========================  ==================================
+
+The project's checks and view checks that ``make signoff-run`` runs after sign-off all passed on the trial's layout:
+macro release, SLVT share (1,366 of 190,485 cells), keep-out, bank read slack, the scan shift through 24 chains,
+reset outputs, clock slew at three corners in both modes, the abstract, and the model agreement for setup and hold
+at all three corners within 0.8 ps. The target still ended with an error, because sign-off had failed.

@@ -28,7 +28,8 @@ rounds routed and landed at setup +14.0 ps and hold +18.9 / +8.1 ps (slow / fast
 and the last two rounds found nothing to do. Its sign-off run (`signoff run --record -j 15`, 85 minutes) passed 28 checks and failed
 only `rebuilt`, since the committed Liberty views were still release 1.0's three; the six new ones are committed
 now. It read setup +14.0 / +184.2 / +268.2 ps and hold +18.9 / +13.8 / +8.1 ps at the slow, typical and fast
-corners, IR drop 1.44% and power 52.1 mW, with 190,485 placed cells. Since the scripts changed during the run, it is not
+corners, IR drop 1.44% and power 52.1 mW, with 190,485 placed cells. The project's checks and view checks passed
+on it, the model agreement within 0.8 ps for setup and hold at every corner. Since the scripts changed during the run, it is not
 the release. The release needs a clean run of the head, about 5 h 20 min through sign-off on the trial's stage times, and then
 `make release`, which did not fit in what was left of this session.
 
