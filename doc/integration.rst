@@ -28,20 +28,25 @@ During scan shift both resets must be held high, because the reset synchronizers
 The clocks reach the registers through the block's own trees. The table gives the mean insertion delay at the
 registers, from the clock pin, and how far the registers on port paths lie from that mean, each arrival taken
 midway between early and late. It was measured by ``scripts/port_clocks.tcl`` on the extracted ``7_eco``
-layout of the release build after its fourth ECO round (commit ``ecd566f``, *Release build from a clean
-checkout*), one corner a session. The port budgets count from the mean, so a top level that balances its clock
+layout of release 1.0.1's build (``make signoff`` from a clean checkout of commit ``f420cbd``), one corner a
+session. The port budgets count from the mean, so a top level that balances its clock
 to the block's pin needs to allow for the insertion delay.
 
 =================  =======  ==============  ==============================  ===============================
 Clock              Corner   Mean insertion  Input port registers from mean  Output port registers from mean
 =================  =======  ==============  ==============================  ===============================
-``core_clk``       slow     423.3 ps        -32.3 to +1.1 ps (641)          -23.8 to -2.5 ps (67)
-``core_clk``       typical  321.2 ps        -23.5 to +2.7 ps (641)          -18.1 to -0.9 ps (67)
-``core_clk``       fast     263.3 ps        -18.8 to +4.0 ps (641)          -15.2 to +0.6 ps (67)
-``telemetry_clk``  slow     76.3 ps         -1.2 to +1.1 ps (9)             -1.9 to +2.2 ps (67)
-``telemetry_clk``  typical  56.6 ps         -1.1 to +1.1 ps (9)             -1.9 to +2.0 ps (67)
-``telemetry_clk``  fast     45.6 ps         -1.1 to +1.1 ps (9)             -2.2 to +1.9 ps (67)
+``core_clk``       slow     421.9 ps        -31.3 to -0.3 ps (641)          -26.2 to -5.7 ps (67)
+``core_clk``       typical  319.8 ps        -23.3 to +1.9 ps (641)          -19.4 to -3.1 ps (67)
+``core_clk``       fast     261.8 ps        -19.1 to +3.5 ps (641)          -16.9 to -1.4 ps (67)
+``telemetry_clk``  slow     74.6 ps         -1.3 to +0.6 ps (9)             -1.7 to +2.5 ps (67)
+``telemetry_clk``  typical  55.3 ps         -1.2 to +0.7 ps (9)             -1.6 to +2.2 ps (67)
+``telemetry_clk``  fast     44.6 ps         -1.2 to +0.7 ps (9)             -1.7 to +2.0 ps (67)
 =================  =======  ==============  ==============================  ===============================
+
+Sign-off's ``clocks`` check judges the same spread on its own count of 740 ``core_clk`` and 76 ``telemetry_clk``
+port registers, against 708 and 76 here. On this layout it read 34.5 ps for ``core_clk`` at the slow corner
+(``g_bank[4].queue_bank.events.entries[120]``, later than the mean) and 2.5 ps for ``telemetry_clk``, against
+its limits of 62.5 ps and 125 ps.
 
 Port budgets
 ------------
@@ -129,9 +134,9 @@ Hand-off views
 
 ``make views`` writes every view from the final layout (``7_eco``) into ``build/occupancy_monitor/views``.
 The abstract and the six timing models, a late and an early one for each corner, are committed in ``views/``,
-and sign-off compares the committed copies with the ones that its run built. The committed models come from the
-trial build of ``724820a`` and the pin and macro tables below from release 1.0's views; the pins and the abstract
-are the same in both.
+and sign-off compares the committed copies with the ones that its run built. The committed views and the pin and
+macro tables below come from release 1.0.1's build, whose views equalled those of the trial build of
+``724820a``.
 
 ==========  =================================================================================================
 View        Content
@@ -181,5 +186,8 @@ slow     up to +38.2 ps (``delta_ready``)           -0.7 to 0.0 ps
 typical  up to +26.9 ps (``delta_ready``)           -0.6 to 0.0 ps
 fast     up to +20.1 ps (``delta_ready``)           -0.7 to 0.0 ps
 =======  =========================================  ==============================
+
+On release 1.0.1's views, ``make check-views`` in its ``make signoff`` found every one of the 380 ports within
+0.8 ps of the flat layout at each corner, setup through the late models and hold through the early ones.
 
 .. include:: macro_map.rst

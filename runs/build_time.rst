@@ -7,7 +7,7 @@ A clean ``make signoff`` of the occupancy monitor took about eight hours on 8 th
 and detailed routing (70 minutes), four ECO rounds of 43 to 63 minutes each, mostly detailed routing with a stop
 on a pin without an access point (DRT-1231) in each of the first three, the views (11 minutes) and sign-off (85
 to 97 minutes). Each ECO round also lost 10 to 30 ps between its repair and its routed extraction, so the rounds
-chased each other. This record gives the causes we found and what the flow at commit ``eb9ae03`` does about
+chased each other. This record gives the causes found and what the flow at commit ``eb9ae03`` does about
 them. The stage times of the clean run of that commit are in ``runs/stage_times.rst``.
 
 Unless another source is named, the experiments ran on the stages of the head's build that was taken from
@@ -22,7 +22,7 @@ them by the endpoint they delay: four in five sit on scan shift hops from one re
 which the kit's SDFH cells check for hold in every mode, and 7,637 of the cells serve endpoints that met hold
 without them and were delayed only to reach the repair's 15 ps margin on top of the SDC's 10 ps uncertainty.
 Clock skew explains a few hundred cells, and the buffer limit of 30% (about 49,000 buffers) never binds. The
-figure is therefore set by the margin. We kept the margin, since the clock wires read longer on global routes
+figure is therefore set by the margin. The margin stays, since the clock wires read longer on global routes
 than on placement estimates and fast hold fell from +10.0 ps after the tree to -11.2 ps at global route before
 any repair there. A smaller margin at the tree would need the hold repair at global route below to take more.
 
@@ -62,9 +62,9 @@ Wires of nets that an ECO changes
 ---------------------------------
 
 In the ECO rounds a delay cell on a load of an input port's buffer made that load read much less hold than it
-should, and the rounds stacked up to three delay cells on a pin. We inserted one HB1 delay cell at a load of
+should, and the rounds stacked up to three delay cells on a pin. One HB1 delay cell was inserted at a load of
 ``net2082`` (the buffer ``input2083`` of ``delta_valid[7]``, twelve loads) on the head's ``6_final`` and its
-extraction, and read hold at every load before and after, in two sessions: as the ECO rounds had it, with the
+extraction, and hold was read at every load before and after, in two sessions: as the ECO rounds had it, with the
 extraction alone, and with every net first estimated on placement and then given the extraction.
 
 ====================================  ===================  ===================  =========================
@@ -101,8 +101,8 @@ layout without the hold repair at global route, which came later.
 DRT-1231 in the ECO routes
 --------------------------
 
-Each ECO route stopped on a pin without an access point once or twice. We read the first stop of the head's
-first round, ``snapshot_buffer.entries[121]$_DFF_P_/D``, on its databases before and after the round's repair:
+Each ECO route stopped on a pin without an access point once or twice. The first stop of the head's first
+round, ``snapshot_buffer.entries[121]$_DFF_P_/D``, was read on its databases before and after the round's repair:
 
 - the cell, its master, place and orientation, and the 89 cells within 3 um along its rows and 1 um across them
   (taps included) were the same in ``6_final`` and ``7_1_eco_repaired``; only the fillers differed, which every
@@ -116,8 +116,8 @@ stopped on the same two pins in the same order, after 13 and 15 minutes. So the 
 that the ECO places. In the router's source, the error comes from a worker that takes in a pin but finds none of
 its access points inside its routing box; in the first iteration on a routed database a pin is taken in where an
 existing wire of its net ends on it. A wire that meets the pin in one worker while the access points chosen in
-this run lie in the next one therefore stops the route. This is our reading of the source and the logs; we did
-not trace it inside the router. It is a property of the routed database and the router's worker grid, not of
+this run lie in the next one therefore stops the route. This is a reading of the source and the logs; it was
+not traced inside the router. It is a property of the routed database and the router's worker grid, not of
 the ECO's legalization, so the fix lies in the router. The flow keeps the retry, which reroutes the nets of the
 cells within 2 um of the pin, writes each attempt to ``reports/STAGE_route_attempts.txt``, and needs the ECO
 routes to be few.
@@ -170,7 +170,7 @@ stage                      slow WNS   slow hold  fast hold  cells    routing
 ``7_1_eco``, extracted     -3.5       +9.6       -7.1       188,108  2 attempts, one DRT-1231 stop (20 min)
 ``7_2_eco``, repaired      +15.2      +15.2      +10.0      188,648
 ``7_2_eco``, extracted     +14.0      +18.9      +8.1       188,648  2 attempts, one DRT-1231 stop (19 min)
-``7_3_eco``, ``7_eco``     met the 3 ps trigger, no change
+``7_3_eco``, ``7_eco``     +14.0      +18.9      +8.1       188,648  met the 3 ps trigger, no change
 =========================  =========  =========  =========  =======  ==========================================
 
 The finish stage now misses hold by 0.4 ps on one endpoint, where it missed by 24.5 ps with a TNS of -260 ps. The
@@ -232,3 +232,38 @@ The project's checks and view checks that ``make signoff-run`` runs after sign-o
 macro release, SLVT share (1,366 of 190,485 cells), keep-out, bank read slack, the scan shift through 24 chains,
 reset outputs, clock slew at three corners in both modes, the abstract, and the model agreement for setup and hold
 at all three corners within 0.8 ps. The target still ended with an error, because sign-off had failed.
+
+Release 1.0.1's run
+-------------------
+
+``make signoff`` of commit ``f420cbd`` (the scripts of ``724820a``) from a clean checkout, on 12 threads a stage,
+10 for detailed routing and 15 for sign-off, started at 20:40 and its sign-off ended after 5 h 35 min. The files
+compared with the trial build's were byte-identical: ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb``,
+``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.v``, and ``7_1_eco.v`` and ``7_1_eco.def``; ``7_1_eco.spef``
+differed in its date line only. The six Liberty views and the abstract equalled the committed ones, so sign-off's
+``rebuilt`` passed. The ECO rounds ran as in the trial: the first repaired from -1.7 ps setup and -0.4 ps fast hold
+with 2,812 cell changes and routed to -3.5 / -7.1 ps, the second repaired with 1,157 changes, and the third and
+fourth met the 3 ps trigger. Each routed round stopped once on DRT-1231 after 20 minutes, on the trial's pins,
+and routed on the retry in 26 and 27 minutes.
+
+=====================================  ==================  ====================  ==========================
+stage                                  release 1.0 build   trial of 724820a      release 1.0.1's build
+=====================================  ==================  ====================  ==========================
+synthesis to placement                 9                   11                    10
+clock tree                             35                  29                    27
+global and detailed route              70                  68                    64
+finish                                 12                  6                     6
+ECO round 1, repair and route          56 (2 attempts)     75 (2 attempts)       51 (2 attempts)
+ECO round 2, repair and route          62 (2 attempts)     52 (2 attempts)       55 (2 attempts)
+ECO round 3, repair and route          63 (2 attempts)     7 (met the trigger)   8 (met the trigger)
+ECO round 4, repair and route          43 (1 attempt)      4 (met the trigger)   5 (met the trigger)
+views                                  11                  7                     8
+sign-off                               85                  85                    101
+=====================================  ==================  ====================  ==========================
+
+Sign-off took 101 minutes against the trial's 85 on the same layout. Three short sessions of
+``scripts/port_clocks.tcl`` on one thread ran beside it for about 15 minutes; no other cause was looked for.
+Through sign-off the run took 5 h 35 min, and 5 h 53 min with the project's checks, which shared the machine
+with the release sign-off for their last 18 minutes. The 5-hour target is not met. What limits it is as in the
+trial: the DRT-1231 stops (40 minutes), the second routed round after the first round's tree edits (55
+minutes) and sign-off.

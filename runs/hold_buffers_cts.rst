@@ -20,7 +20,7 @@ totals do not add up to the cells found. Run on ``3_3_place`` in place of ``4_ct
 The resizer names its hold buffers ``holdN``, all 14,111 of them BUFx2_ASAP7_75t_L. The delay cells are
 ``hold_pin_N``: 2,737 HB1xp67, 723 HB2xp67, 252 HB3xp67 and 123 HB4xp67. Together they take 1,275.6 um2. Each
 cell is charged to one endpoint, the one with the least slack among the worst hold paths that pass through it.
-For that endpoint we take the slack without the hold cells (the path's slack less the delay of the hold cells on
+For that endpoint the table takes the slack without the hold cells (the path's slack less the delay of the hold cells on
 it) at the corner where it is lowest, and the clock arrival at the capture and launch pins, midway between early
 and late. For a path from an input port the launch is the reference register of the port budgets. 2,634 cells
 reach their endpoint through logic rather than through buffers only.

@@ -9,86 +9,65 @@ carries 16 of them. The specification and interface are in `doc/`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the GDS of the trial build of `724820a` after its last ECO round, `7_eco` (`runs/build_time.rst`),
+The picture is the GDS of release 1.0.1's build after its last ECO round, `7_eco` (`runs/stage_times.rst`),
 drawn by `flow/layout_image.py`: queue macros in pairs along the north and south edges, histogram macros against
 the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-**The head of main is not released yet; release 1.0 (below) is the last signed-off commit.** Release 1.0.1 is to
-be one `make signoff` of one commit from a clean checkout, finished within a working session, with early timing
-models for hold. The flow changes for it are in `eb9ae03` and `724820a` (`runs/build_time.rst`): hold repair at
-global route, ECO rounds that repair only below a 3 ps trigger and time the nets they change on placement
-estimates, 12 threads a stage (10 for detailed routing, 15 for sign-off), and an early Liberty model for each
-corner, which `scripts/model_agreement.tcl` now checks for hold as well as setup (`doc/integration.rst`).
+**The head's layout is signed off: SIGNOFF PASS from one `make signoff` at `f420cbd`, record at `df63287`.** It is one
+`make signoff` of one commit from a clean checkout: commit `f420cbd`, whose flow scripts are those of `724820a`,
+built on 12 threads a stage (10 for detailed routing, 15 for sign-off) in 5 h 53 min from start to the end of the
+project's checks (`runs/stage_times.rst`). Its synthesized netlist, its placement, tree, global route and detailed
+route databases, and the first ECO round's netlist, DEF and SPEF (date line aside) were byte-identical to those of
+the trial build of the same scripts (`runs/build_time.rst`), and the hand-off views equalled the committed ones. The two routed ECO
+rounds each stopped once on DRT-1231 and routed on the retry; the third and fourth rounds met their 3 ps trigger
+and copied their stage.
 
-The clean run of `eb9ae03` stopped in its first ECO round after 1 h 57 min (EST-0104 after the round's tree
-edits), which `724820a` fixes. The same build went on from its finish stage with `724820a` as a trial: two ECO
-rounds routed and landed at setup +14.0 ps and hold +18.9 / +8.1 ps (slow / fast, the flow's own extraction),
-and the last two rounds found nothing to do. Its sign-off run (`signoff run --record -j 15`, 85 minutes) passed 28 checks and failed
-only `rebuilt`, since the committed Liberty views were still release 1.0's three; the six new ones are committed
-now. It read setup +14.0 / +184.2 / +268.2 ps and hold +18.9 / +13.8 / +8.1 ps at the slow, typical and fast
-corners, IR drop 1.44% and power 52.1 mW, with 190,485 placed cells. The project's checks and view checks passed
-on it, the model agreement within 0.8 ps for setup and hold at every corner. Since the scripts changed during the run, it is not
-the release. The release needs a clean run of the head, about 5 h 20 min through sign-off on the trial's stage times, and then
-`make release`, which did not fit in what was left of this session.
+The run's sign-off (`signoff run --record -j 15`, 101 minutes) gave SIGNOFF PASS with 29 checks passed
+(frozen, antenna, levels, faults and record not applicable), and `runs/signoff.csv` holds its figures. The
+project's own checks and view checks passed in the same run: macro release, SLVT share, keep-out, bank read
+slack, the scan shift through 24 chains, reset outputs, clock slew at three corners in both modes, the abstract,
+and the model agreement (setup through the late models and hold through the early ones). `make release` at
+`df63287`, on the same build, was running when this was written; until its record `runs/release.rst` is
+committed, release 1.0 (`3b34e52`) stays the last release and `runs/release.rst` is its record.
+`runs/release_open.rst` still lists the open items at release 1.0; the open items below are the head's.
 
-**Release 1.0 is commit `3b34e52`, signed off: SIGNOFF PASS with the release bars.** `make release` on the
-release build at that commit passed 30 checks (frozen, antenna, levels and faults not applicable), comparing its
-figures with the record run's and the committed views with the built ones, and the project's own checks and view
-checks passed in the same run. `runs/release.rst` is its record (verdict, figures and the SHA-256 of the twelve
-hand-off views), and `runs/release_open.rst` lists the open items at the release with their figures.
+Release 1.0.1 differs from release 1.0 (commit `3b34e52`) in the flow, not in the RTL: the endpoint hold
+repair's units fix (`a2004d1`, `runs/eco_hold_margin.rst`), hold repair at global route, ECO rounds that repair
+only below a 3 ps trigger and time the nets they change on placement estimates, and an early Liberty model for
+each corner for the top level's hold (`runs/build_time.rst`, `doc/integration.rst`). Release 1.0's layout was
+not one `make signoff` of its commit: a fourth ECO round was added during its build, and its record and release
+runs were made at `ecd566f` and `3b34e52` on that build (`runs/release_build.rst`). Its record is in
+`3b34e52`.
 
-The release build is a clean checkout of commit `6c41ee0` built with `make eco views macro-views` on 8 threads
-(`runs/release_build.rst`). The stage scripts of `3b34e52` differ from those of `6c41ee0` in two points. First,
-the fourth ECO round was added at `c2ac8c8` after the build's third round had routed; the third round's files
-were renamed to that round's stage rather than made again, since their inputs had not changed. Second, the
-scan shift constraints view was added at `3b34e52` and built on the same layout. So the release is not one
-`make signoff` from a clean checkout of the release commit. Sign-off refuses `--record` together with
-`--release`, so the record run came first: `signoff run --record -j 13` at commit `ecd566f` on the same build
-passed 29 checks (record not applicable) in 85 minutes, and `runs/signoff.csv` holds its figures. The project's
-own checks (`make checks check-views`) pass on this layout: macro release, SLVT share, keep-out, bank read slack
-(worst 9.0 ps, bank 7 macro 0), the scan shift through 24 chains, reset outputs, clock slew at three corners in
-both modes, the abstract and the model agreement. The tables in `runs/` and `doc/` are this build's, and so were
-the views and the picture until the trial build of `724820a` replaced them: `views/` now holds that build's
-abstract (equal to release 1.0's) and its late and early Liberty models, so that a clean run of the head can be
-compared with them. Release 1.0's views are in `3b34e52` and their checksums in `runs/release.rst`.
-
-`make test-views`, which the release target does not run, failed one of its 19 cases at `3b34e52`. The new
-shift constraints case gave its session a relative path, so the session could not find the views. The case was
-mended after the release, and all 19 cases then passed on the release build's views (`runs/release_build.rst`).
-
-After the release, commit `a2004d1` fixed a units fault in the endpoint hold repair of the tree stage and the
-ECO rounds (`runs/eco_hold_margin.rst`). The flow at the head of the branch therefore builds a different layout
-from release 1.0, and no whole build has been run with it yet (see Open items).
-
-Every figure below comes from the record run at commit `ecd566f` on the release build's `7_eco` unless another
-source is named.
+Every figure below comes from the record run of release 1.0.1's build (`make signoff` of `f420cbd`) unless
+another source is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS +9.0 ps (bank 7 macro 0 read path into `update.s5_bin[4]`, on the typical-only macro view) | sign-off `slack` |
-| fast and typical corners, setup | | +179.0 ps typical, +267.5 ps fast | sign-off `slack` |
-| hold | 10 ps uncertainty | +6.5 ps slow, +10.8 ps typical, +6.4 ps fast, in both modes | sign-off `slack` |
-| slew and capacitance | Liberty limits | worst data pin 303.6 ps against 320 ps; capacitance 21.4 fF against 23.0 fF | sign-off `electrical` |
-| clock path slew | 60 ps, the kit's limit, in both SDCs | register clock pins 49.3 ps at worst, at the typical corner; every tree, gate, register and macro clock pin at or under 60 ps at all three corners in both modes | sign-off `clocks`, `scripts/clock_slew.tcl` |
-| port register spread | 5% of the period from the mean | 32.6 ps (`core_clk`, slow), 2.2 ps (`telemetry_clk`) | sign-off `clocks` |
+| core clock, slow corner | 1.25 ns, setup uncertainty 38 ps, 5% OCV | WNS +14.0 ps (`core_reset_sync.second_stage` to `g_bank[7].queue_bank.staging.entry_young[0]`); worst bank read path +18.1 ps (bank 3 macro 1), on the typical-only macro view | sign-off `slack`, `scripts/bank_read_slack.tcl` |
+| fast and typical corners, setup | | +184.2 ps typical, +268.2 ps fast | sign-off `slack` |
+| hold | 10 ps uncertainty | +18.9 ps slow, +13.8 ps typical, +8.1 ps fast, in both modes | sign-off `slack` |
+| slew and capacitance | Liberty limits | worst data pin 303.3 ps against 320 ps; capacitance 19.9 fF against 23.0 fF | sign-off `electrical` |
+| clock path slew | 60 ps, the kit's limit, in both SDCs | register clock pins 47.6 ps at worst, at the typical corner; every tree, gate, register and macro clock pin at or under 54.0 ps at all three corners in both modes | sign-off `clocks`, `scripts/clock_slew.tcl` |
+| port register spread | 5% of the period from the mean | 34.5 ps (`core_clk`, slow), 2.5 ps (`telemetry_clk`) | sign-off `clocks` |
 | delta in to crossing event out | at most 8 cycles | 8 cycles | see Testbench figures |
 | spread throughput at 8 banks | 6 deltas a cycle | 6.552 | see Testbench figures |
 | single hot queue | loses none | 8.000 deltas a cycle, no loss | see Testbench figures |
 | logical queue banks | 8 to 16 | 8 | testbench `FIGURE banks` |
-| size | about 50,000 instances | 186,989 placed cells without taps and fillers, 145,144 logic cells by sign-off's count (at most 150,000), see Size | sign-off `size`, `runs/cells_by_unit.rst` |
+| size | about 50,000 instances | 190,485 placed cells without taps and fillers, 145,144 logic cells by sign-off's count (at most 150,000), see Size | sign-off `size`, `runs/cells_by_unit.rst` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | 1.42% (9.9 mV) on VDD, 1.06% (7.4 mV) on VSS | sign-off `ir` |
+| static IR drop | at most 3% per rail | 1.44% (10.1 mV) on VDD, 1.06% (7.4 mV) on VSS | sign-off `ir` |
 | power | | 52.1 mW at the typical corner on the workload run, of which the 24 macros 28.8 mW by the specification's 1.2 mW each | sign-off `power` |
-| SLVT share | at most 28% of cells | 0.7% (1,382 of 186,989 cells) | `scripts/slvt_share.tcl` on `7_eco` |
+| SLVT share | at most 28% of cells | 0.7% (1,366 of 190,485 cells) | `scripts/slvt_share.tcl` on `7_eco` |
 | routing | no overflow, M1 to M7 | no detailed-route violation, 1.43 m of wire on M2 to M7 | sign-off `routing` |
 | RTL coverage | | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
 | mutants | | 29 of 30 (all) and 18 of 20 (control) caught; of the three left, two are proved equivalent and the third gives equal outputs at the functional ports (see Open items) | sign-off `mutants`, `make -f formal/formal.mk formal-mutants` |
 | starting utilization | 52% over the core less the keep-out | 52.5% | floorplan report `2_2_floorplan` |
 | outline | locked: at most 54,510 um2, 1.49 to 1.51 | 285.93 x 190.62 um (54,504 um2, 1.500:1), frozen at RTL freeze | sign-off `goals`, `scripts/check_floorplan.tcl` |
 | keep-out | northeast square, a fifth of the height | 38.34 um square; no cells and no signal wire on M1 to M5 in it; open on M1 to M5 in the abstract | `scripts/keepout_layers.tcl`, `scripts/check_abstract.tcl` |
-| hand-off models | | agree with the flat layout within 3 ps on 380 ports at each corner; equal to the committed `views/` | `scripts/model_agreement.tcl`, sign-off `rebuilt` |
+| hand-off models | | agree with the flat layout within 3 ps on 380 ports at each corner, setup through the late and hold through the early models (within 0.8 ps measured); equal to the committed `views/` | `scripts/model_agreement.tcl`, sign-off `rebuilt` |
 
 Before the release build, the fixed RTL (commit `0387330`) was taken through every stage in one checkout, stage
 by stage, to a three-round ECO (commit `8cd82de`, `runs/backend_fixed_rtl.rst`). That staged layout gave
@@ -99,7 +78,7 @@ and hold +4.3 ps. It was not built from a clean checkout and is not the release.
 
 The same bench runs on the RTL in sign-off's `bench` check and on the synthesized and final netlists in its
 `gatesim` check, each netlist test with all-ones power-up and three random seeds. All figures below come from
-the record run at commit `ecd566f` on the release build's `7_eco`.
+the record run of release 1.0.1's build (`make signoff` of `f420cbd`), on its `7_eco`.
 
 | figure | RTL | synthesized netlist, 4 runs | final netlist, 4 runs |
 |---|---|---|---|
@@ -129,49 +108,47 @@ induction.
 ## Size
 
 The first synthesis gave 209,334 cells at 16 banks and 117,283 at 8, so `BANKS` is 8, the nearer to the
-planned 50,000 (`runs/first_synthesis.rst`). The release build's layout has 187,013 cells without taps and
-fillers (186,989 standard cells and the 24 macros), more than three times the estimate. `runs/cells_by_unit.rst`
+planned 50,000 (`runs/first_synthesis.rst`). Release 1.0.1's layout has 190,509 cells without taps and
+fillers (190,485 standard cells and the 24 macros), more than three times the estimate. `runs/cells_by_unit.rst`
 (made by `make cells-table` from this layout) counts them by unit: the eight staging queues hold 91,573 of the
-162,943 synthesized cells and 93,095 of the final ones, the histogram switch 10,177 and 12,886. The staging groups are wide because the specification keeps
-every enqueue length of a merged update, so that each enqueue is binned at its own depth. Of the final cells,
-18,690 are the scan flops that replace plain ones, 15,793 repair buffers and 20,345 hold buffers and delay
-cells, and scan removed 17,775 synthesis buffers. Neither padding nor cutting of the function was done to move
+162,943 synthesized cells and 93,944 of the final ones, the histogram switch 10,177 and 13,450. The staging
+groups are wide because the specification keeps every enqueue length of a merged update, so that each enqueue is
+binned at its own depth. Of the final cells, 18,690 are the scan flops that replace plain ones, 15,788 repair
+buffers and 23,851 hold buffers and delay cells, and scan removed 17,775 synthesis buffers. Neither padding nor cutting of the function was done to move
 this figure.
 
 ## Open items
 
-- Release 1.0.1 is not made: no clean `make signoff` of one commit has run through with the present flow (see
-  Status), and the 5-hour target for the whole run with the project's checks is not shown. The trial's stages add
-  up to about 5 h 20 min through sign-off; the DRT-1231 stops (39 minutes), the second routed ECO round after the
-  first round's tree edits (52 minutes) and sign-off (85 minutes) limit it (`runs/build_time.rst`).
-- Release 1.0 was not made by one `make signoff` from a clean checkout of the release commit (see Status). Its
-  layout comes from a clean checkout of `6c41ee0` with a fourth ECO round added during the build, and the record
-  and release sign-off runs were made at `ecd566f` and `3b34e52` on that build. Both runs passed.
-- The first three ECO rounds of the release build ended their repair with hold near zero at the slow corner (1.3,
-  0.8 and 0.0 ps) rather than at their 10 ps margin. The cause was a units fault in the endpoint delay cells
-  (`runs/eco_hold_margin.rst`), fixed after release 1.0. Two more causes of ECO rounds that lose their margin in
-  routing are now fixed as well (`runs/build_time.rst`): global route repairs hold on its own estimate, and an ECO
-  round times the nets it changes on placement estimates, where a new pin on an extracted net had been timed with
-  no wire and the rounds had stacked up to three delay cells on a pin. On the head's finish stage, the first ECO
-  round's routed extraction then landed at +3.4 / +5.8 ps hold, against -9.4 / -19.3 ps before.
-- ECO routing stops on pins without an access point (DRT-1231), each stop costing 13 to 15 minutes, and a round
-  has needed up to two. The stopped pins' cells, their neighbours and their nets were the same before and after the
-  ECO's repair, and a round with a different repair stopped on the same pins (`runs/build_time.rst`). From the
-  router's source, a wire that meets a pin in one routing worker while its access points lie in the next one stops
-  the route; this was read, not traced inside the router, and its fix lies in the router. The flow keeps the
-  retry, logs each attempt, and repairs only in the rounds that miss their trigger.
-- The ECO round that mends the tree times its new tree nets on estimates, and in release 1.0's build its routing
-  left fast hold at -11.2 ps, which the next round repaired on the extracted tree. A tree built to the limit at the
-  clock tree stage would need no tree change after routing.
+- The 5-hour target for `make signoff` with the project's checks is not met: release 1.0.1's run took 5 h 53 min
+  (`runs/stage_times.rst`), against about 7 h 26 min for release 1.0's build. The two DRT-1231 stops (about 40
+  minutes), the second routed ECO round that follows the first round's tree edits (55 minutes) and sign-off
+  (101 minutes) limit it (`runs/build_time.rst`). The next attempts are a tree built to its slew limit at the
+  tree stage, so that no tree edit follows routing, and finding the pins that the router will stop on before the
+  ECO route.
+- The first ECO round still loses its margin in routing: it repaired to setup +10.1 ps and hold +22.5 / +10.0 ps
+  (slow / fast) and routed to -3.5 ps and +9.6 / -7.1 ps on the flow's own extraction, so the second round
+  repairs again (+15.2 / +15.2 / +10.0 ps) and lands at +14.0 ps and +18.9 / +8.1 ps. The round mends the tree
+  nets that routing took over the slew limit and times its new tree nets on estimates; a tree built to the limit
+  at the clock tree stage would need no tree change after routing.
+- ECO routing stops on pins without an access point (DRT-1231): each routed round of release 1.0.1's build
+  stopped once, after 20 minutes, and routed on the retry in 26 and 27 minutes. The stopped pins' cells, their
+  neighbours and their nets were the same before and after the ECO's repair, and a round with a different repair
+  stopped on the same pins (`runs/build_time.rst`). From the router's source, a wire that meets a pin in one
+  routing worker while its access points lie in the next one stops the route; this was read, not traced inside
+  the router, and its fix lies in the router. The flow keeps the retry and logs each attempt.
 - The tree stage's hold repair inserts 14,111 hold buffers and 3,835 delay cells. Four in five sit on scan shift
   hops, and 7,637 serve endpoints that met hold before them and were delayed only to the 15 ps margin
   (`runs/hold_buffers_cts.rst`). The margin covers the clock wires that read longer at global route; a smaller one
   could save about 5,000 cells, which was not built.
-- Worst setup at the slow corner (+9.0 ps) and the worst bank read path rest on the macros' typical-only view
-  with a 10% derate, so they are estimates.
-- Port registers of `core_clk` lie from -32.3 to +1.1 ps of the registers' mean arrival at the slow corner
-  (`scripts/port_clocks.tcl`, `doc/integration.rst`), within sign-off's 62.5 ps; the tree stage's tap search
-  moved none of them.
+- The worst bank read path (+18.1 ps, bank 3 macro 1) rests on the macros' typical-only view with a 10% derate, so it and every
+  macro path's slack are estimates. The worst setup path at the slow corner (+14.0 ps) runs from the core reset
+  synchronizer to a staging register and does not touch a macro.
+- Port registers of `core_clk` lie up to 34.5 ps from the registers' mean arrival at the slow corner by sign-off's
+  count, within its 62.5 ps, and from -31.3 to -0.3 ps for the input port registers by `scripts/port_clocks.tcl`
+  (`doc/integration.rst`); the tree stage's tap search moved none of them.
+- The comment in `flow/eco.tcl` gives the shift of the other loads of a changed extracted net as 1 to 8 ps; the
+  measured shift is 3 to 9 ps (`runs/build_time.rst`). The comment was left as released, so that the head's flow
+  scripts stay those of release 1.0.1's build.
 - Size: the design is more than three times the planned 50,000 instances (see Size).
 - Scan stitching leaves the old constant net named `scan_out[0]` in `3_2_stitch`; placement removes it, and the
   final netlist traces clean.
@@ -198,7 +175,7 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
-| `make signoff` | the whole flow from an empty build folder to GDS, up to four ECO rounds and views, then `make signoff-run` (about 5 h 20 min through sign-off on the trial's stage times, `runs/stage_times.rst`) |
+| `make signoff` | the whole flow from an empty build folder to GDS, up to four ECO rounds and views, then `make signoff-run` (5 h 35 min through sign-off for release 1.0.1, `runs/stage_times.rst`) |
 | `make signoff-run` | the sign-off run with `--record` and the project's checks on the build as it stands |
 | `make release` | the sign-off run with the release bars on the build as it stands, its record in `runs/release.rst` (`scripts/release_record.py`: verdict, figures, view checksums) and the project's checks; the record run and the build's views must be committed first |
 | `make views check-views test-views` | the hand-off views of the final layout, their checks, and the checks refusing bad inputs |
