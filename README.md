@@ -15,7 +15,7 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-**The head's layout is signed off: SIGNOFF PASS from one `make signoff` at `f420cbd`, record at `df63287`.** It is one
+**Release 1.0.1 is commit `df63287`, signed off: SIGNOFF PASS with the release bars.** Its layout is one
 `make signoff` of one commit from a clean checkout: commit `f420cbd`, whose flow scripts are those of `724820a`,
 built on 12 threads a stage (10 for detailed routing, 15 for sign-off) in 5 h 53 min from start to the end of the
 project's checks (`runs/stage_times.rst`). Its synthesized netlist, its placement, tree, global route and detailed
@@ -29,9 +29,11 @@ The run's sign-off (`signoff run --record -j 15`, 101 minutes) gave SIGNOFF PASS
 project's own checks and view checks passed in the same run: macro release, SLVT share, keep-out, bank read
 slack, the scan shift through 24 chains, reset outputs, clock slew at three corners in both modes, the abstract,
 and the model agreement (setup through the late models and hold through the early ones). `make release` at
-`df63287`, on the same build, was running when this was written; until its record `runs/release.rst` is
-committed, release 1.0 (`3b34e52`) stays the last release and `runs/release.rst` is its record.
-`runs/release_open.rst` still lists the open items at release 1.0; the open items below are the head's.
+`df63287`, on the same build, then gave SIGNOFF PASS with the release bars: 30 checks passed (frozen, antenna, levels and faults not applicable), comparing
+its figures with the record run's and the committed views with the built ones. `runs/release.rst` is its record
+(verdict, figures and the SHA-256 of the fifteen hand-off views), and `runs/release_open.rst` lists the open
+items at the release with their figures. The release sign-off took 91 minutes. The release target then runs the
+project's checks again on the same build; that repeat was still running when this record was committed.
 
 Release 1.0.1 differs from release 1.0 (commit `3b34e52`) in the flow, not in the RTL: the endpoint hold
 repair's units fix (`a2004d1`, `runs/eco_hold_margin.rst`), hold repair at global route, ECO rounds that repair
