@@ -32,8 +32,8 @@ and the model agreement (setup through the late models and hold through the earl
 `df63287`, on the same build, then gave SIGNOFF PASS with the release bars: 30 checks passed (frozen, antenna, levels and faults not applicable), comparing
 its figures with the record run's and the committed views with the built ones. `runs/release.rst` is its record
 (verdict, figures and the SHA-256 of the fifteen hand-off views), and `runs/release_open.rst` lists the open
-items at the release with their figures. The release sign-off took 91 minutes. The release target then runs the
-project's checks again on the same build; that repeat was still running when this record was committed.
+items at the release with their figures. The release sign-off took 91 minutes. The release target then ran the
+project's checks and view checks again on the same build, and all passed; the target ended with exit status 0.
 
 Release 1.0.1 differs from release 1.0 (commit `3b34e52`) in the flow, not in the RTL: the endpoint hold
 repair's units fix (`a2004d1`, `runs/eco_hold_margin.rst`), hold repair at global route, ECO rounds that repair
