@@ -1,11 +1,13 @@
-# Hold cells of the tree stage by the endpoint they delay: the resizer's hold buffers (holdN) and the endpoint
-# delay cells (hold_pin_N) of 4_cts, sorted by endpoint class and design unit, with the skew and corner behind them
+# Hold cells of one stage by the endpoint they delay: the resizer's hold buffers (holdN) and the endpoint delay
+# cells (hold_pin_N), sorted by endpoint class and design unit, with the skew and corner behind them
 #
-# RESULTS is a folder of its own that holds or links the stage's 4_cts.odb and cts.log; the census goes to
-# RESULTS/reports/hold_buffer_census.txt and one line an endpoint to RESULTS/reports/hold_buffer_endpoints.tsv:
-#   FLOW_HOME=/opt/orfs/flow RESULTS=/path/to/folder openroad -no_init -no_splash -threads 2 -exit scripts/hold_buffer_census.tcl
-# The session loads the stage as flow/cts.tcl leaves it: both corners, the func constraints against the built tree
-# and the placement estimate.
+# HOLD_CENSUS_STAGE names the stage, 4_cts when unset, or an ECO stage such as 7_eco. RESULTS is a folder of its
+# own that holds or links the stage's database and the build's logs folder (4_cts also takes cts.log beside the
+# database), and for an ECO stage its SPEF. The census goes to RESULTS/reports/hold_buffer_census.txt and one line
+# an endpoint to RESULTS/reports/hold_buffer_endpoints.tsv, with the stage in both names for a stage other than 4_cts:
+#   HOLD_CENSUS_STAGE=7_eco FLOW_HOME=/opt/orfs/flow RESULTS=/path/to/folder \
+#     openroad -no_init -no_splash -threads 2 -exit scripts/hold_buffer_census.tcl
+# The session loads the tree stage as flow/cts.tcl leaves it, and an ECO stage with its extraction at both corners.
 
 source flow/platform.tcl
 
@@ -18,75 +20,218 @@ proc census_error {message} {
     error "hold_buffer_census: $message"
 }
 
-# Counts from the stage's log
-set log_path [file join $results cts.log]
-if {![file exists $log_path]} { census_error "no cts.log in $results" }
-set channel [open $log_path r]
-set log_text [read $channel]
-close $channel
-if {![regexp {Inserted (\d+) hold buffers} $log_text -> logged_buffers]} { census_error "cts.log has no hold buffer count" }
-if {![regexp {cts: (\d+) delay cells at hold endpoints} $log_text -> logged_delay_cells]} {
-    census_error "cts.log has no delay cell count"
-}
-if {![regexp {\n4_cts:  slow setup \S+ ps \(tns \S+\), hold (\S+) ps .* fast setup \S+ ps \(tns \S+\), hold (\S+) ps} \
-          $log_text -> logged_slow_hold logged_fast_hold]} {
-    census_error "cts.log has no 4_cts stage line"
+proc read_text {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
 }
 
+set stage 4_cts
+if {[info exists ::env(HOLD_CENSUS_STAGE)] && $::env(HOLD_CENSUS_STAGE) ne ""} { set stage $::env(HOLD_CENSUS_STAGE) }
+set suffix [expr {$stage eq "4_cts" ? "" : "_$stage"}]
+set log_folder [file join $results logs]
+
+# ECO rounds in build order, 7_eco last
+proc eco_round {name} {
+    if {$name eq "7_eco"} { return 1000000 }
+    if {[regexp {^7_([0-9]+)_eco$} $name -> round]} { return $round }
+    return -1
+}
+
+proc stage_log {name} {
+    global results log_folder
+    set candidates [list [file join $log_folder $name.log]]
+    if {$name eq "4_cts"} { set candidates [linsert $candidates 0 [file join $results cts.log]] }
+    foreach path $candidates {
+        if {[file exists $path]} { return $path }
+    }
+    census_error "no log of $name in $results"
+}
+
+# Stages whose logs count the hold cells
+if {$stage eq "4_cts"} {
+    set repair_stages {4_cts}
+} elseif {[eco_round $stage] > 0} {
+    set rounds {}
+    foreach path [glob -nocomplain -directory $log_folder 7_*eco.log] {
+        set name [file rootname [file tail $path]]
+        if {[eco_round $name] > 0 && [eco_round $name] <= [eco_round $stage]} { lappend rounds $name }
+    }
+    set rounds [lsort -command {apply {{a b} { expr {[eco_round $a] - [eco_round $b]} }}} $rounds]
+    if {[lindex $rounds end] ne $stage} { census_error "no log of $stage in $log_folder" }
+    set repair_stages [list 4_cts 5_1_grt {*}$rounds]
+    set spef_path [file join $results $stage.spef]
+    if {![file exists $spef_path]} { census_error "no extraction $stage.spef in $results" }
+    # Any other log that made hold cells would leave the sums short
+    foreach path [glob -nocomplain -directory $log_folder *.log] {
+        set name [file rootname [file tail $path]]
+        if {$name in $repair_stages || [eco_round $name] > [eco_round $stage]} continue
+        if {[regexp {RSZ-0032|repair_hold_at_pins: round} [read_text $path]]} {
+            census_error "$name.log makes hold cells that the census does not count"
+        }
+    }
+} else {
+    census_error "no census for stage $stage, only for 4_cts and the ECO stages"
+}
+
+# Counts from the stage logs
+# The resizer's RSZ-0032 line under-reports when it backs out a hold buffer that cost setup, since it then sets
+# its count to zero: on release 1.0.1's build the first ECO round printed 217 hold buffers and made 1,235. The
+# buffers of a stage are therefore what its stage lines' cell count leaves after the other cells that the log
+# reports between them, and the printed figure is kept beside it.
+set stage_line {^(\S+):  slow setup \S+ ps \(tns \S+\), hold (\S+) ps \(tns \S+\)  fast setup \S+ ps \(tns \S+\), hold (\S+) ps \(tns \S+\)  cells (\d+), area \S+ um2$}
+
+proc log_sum {pattern text} {
+    set total 0
+    foreach {line count} [regexp -all -inline -line $pattern $text] { incr total $count }
+    return $total
+}
+
+proc stage_counts {name} {
+    global stage_line
+    set text [read_text [stage_log $name]]
+    set found [regexp -all -inline -indices -line $stage_line $text]
+    set resizer_buffers [log_sum {RSZ-0032\] Inserted (\d+) hold buffers} $text]
+    set delay_cells [log_sum {^repair_hold_at_pins: round \d+, \d+ pins short of \S+ ps, (\d+) delay cells$} $text]
+    if {[llength $found] == 5 && [regexp -line {^eco: \S+ meets the .* unchanged$} $text]} {
+        if {$resizer_buffers || $delay_cells} { census_error "$name.log makes hold cells in a round that changed nothing" }
+        return [dict create resizer 0 buffers 0 delay 0 added 0]
+    }
+    if {[llength $found] < 10} { census_error "$name.log has no stage lines around its repair" }
+    lassign [lindex $found 0] first_start
+    lassign [lindex $found end-4] last_start last_end
+    lassign [lindex $found 4] count_start count_end
+    set first_cells [string range $text $count_start $count_end]
+    lassign [lindex $found end] count_start count_end
+    set added [expr {[string range $text $count_start $count_end] - $first_cells}]
+    set span [string range $text $first_start $last_end]
+    set other [expr {[log_sum {RSZ-0038\] Inserted (\d+) buffers in} $span] + [log_sum {RSZ-0040\] Inserted (\d+) buffers} $span] \
+        + [log_sum {RSZ-0045\] Inserted (\d+) buffers} $span] + [log_sum {RSZ-0049\] Cloned (\d+) instances} $span] \
+        + [log_sum {^eco: (\d+) clock tree edits} $span] - [log_sum {RSZ-0059\] Removed (\d+) buffers} $span]}]
+    set span_resizer [log_sum {RSZ-0032\] Inserted (\d+) hold buffers} $span]
+    set span_delay [log_sum {^repair_hold_at_pins: round \d+, \d+ pins short of \S+ ps, (\d+) delay cells$} $span]
+    if {$span_resizer != $resizer_buffers || $span_delay != $delay_cells} {
+        census_error "$name.log makes hold cells outside its stage lines"
+    }
+    set buffers [expr {$added - $other - $delay_cells}]
+    if {$buffers < $resizer_buffers} {
+        census_error "$name.log adds $added cells, which leaves $buffers hold buffers against the $resizer_buffers it reports"
+    }
+    return [dict create resizer $resizer_buffers buffers $buffers delay $delay_cells added $added]
+}
+
+set logged {}
+set logged_buffers 0
+set logged_delay_cells 0
+foreach name $repair_stages {
+    set counts [stage_counts $name]
+    dict set logged $name $counts
+    incr logged_buffers [dict get $counts buffers]
+    incr logged_delay_cells [dict get $counts delay]
+}
+
+# Worst hold that the flow read on the layout
+# A routed round prints its stage line in its last routing attempt's log. A round whose layout met its triggers
+# copied the stage before it, whose timing the round printed as its own _before line on the same extraction.
+proc layout_figure {name} {
+    global log_folder stage_line
+    set sources {}
+    if {$name eq "4_cts"} {
+        lappend sources [stage_log 4_cts] $name
+    } else {
+        set attempts [lsort -dictionary [glob -nocomplain -directory $log_folder ${name}_route_*.log]]
+        foreach path [lreverse $attempts] { lappend sources $path $name }
+        set round_text [read_text [stage_log $name]]
+        if {[regexp -line "^eco: \\S+ meets the .* $name is (\\S+) unchanged\$" $round_text]} {
+            lappend sources [stage_log $name] ${name}_before
+        }
+    }
+    foreach {path line_name} $sources {
+        set figure ""
+        foreach {line found slow fast cells} [regexp -all -inline -line $stage_line [read_text $path]] {
+            if {$found eq $line_name} { set figure [list $slow $fast [file tail $path] $line_name] }
+        }
+        if {$figure ne ""} { return $figure }
+    }
+    census_error "no stage line for the $name layout in its logs"
+}
+lassign [layout_figure $stage] logged_slow_hold logged_fast_hold figure_log figure_line
+
 read_kit_libs {slow fast}
-read_db [checkpoint 4_cts]
+read_db [checkpoint $stage]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Hold cells in the database
 # The resizer names its hold buffers holdN, and repair_hold_at_pins names its delay cells hold_pin_N; no other
-# cell of the stage starts with hold.
+# cell starts with hold.
 set hold_cells {}
 set cell_kind {}
 set cell_area {}
 set masters {}
+set master_area {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^hold[0-9]+$} $name]} {
         set kind buffer
     } elseif {[regexp {^hold_pin_[0-9]+$} $name]} {
         set kind delay
+    } elseif {[string match hold* $name]} {
+        census_error "cell $name is neither a hold buffer nor a delay cell"
     } else {
         continue
     }
     set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     lappend hold_cells $inst
     dict set cell_kind $name $kind
-    dict set cell_area $name [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    dict incr masters [list $kind [$master getName]]
+    dict set cell_area $name $area
+    dict set master_area [$master getName] $area
+    set key [list [$master getName] $kind]
+    dict set masters $key [expr {[dict exists $masters $key] ? [dict get $masters $key] + 1 : 1}]
 }
 set found_buffers [llength [lmap inst $hold_cells { if {[dict get $cell_kind [$inst getName]] ne "buffer"} continue; set inst }]]
 set found_delay_cells [expr {[llength $hold_cells] - $found_buffers}]
-puts "hold_buffer_census: $found_buffers hold buffers and $found_delay_cells delay cells in [checkpoint 4_cts]"
+puts "hold_buffer_census: $found_buffers hold buffers and $found_delay_cells delay cells in [checkpoint $stage]"
+dict for {name counts} $logged {
+    puts [format "hold_buffer_census: %s.log, %d hold buffers (resizer's count %d) and %d delay cells of %d cells added" \
+        $name [dict get $counts buffers] [dict get $counts resizer] [dict get $counts delay] [dict get $counts added]]
+}
 if {$found_buffers != $logged_buffers || $found_delay_cells != $logged_delay_cells} {
-    census_error "database holds $found_buffers hold buffers and $found_delay_cells delay cells, the log $logged_buffers and $logged_delay_cells"
+    census_error "database holds $found_buffers hold buffers and $found_delay_cells delay cells, the logs $logged_buffers and $logged_delay_cells"
 }
 
 # Timing as the stage leaves it
-# The constraints are read twice, as in the stage, so that the port budgets' reference register is chosen on the
-# estimated tree rather than on bare wires.
 set_kit_rc
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_mode_constraints func
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-read_mode_constraints func
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$stage eq "4_cts"} {
+    # The constraints are read twice, as in the stage, so that the port budgets' reference register is chosen on
+    # the estimated tree rather than on bare wires.
+    set_wire_rc -clock -layer M5
+    read_mode_constraints func
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    read_mode_constraints func
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+} else {
+    # Both corners read the stage's extraction ahead of the constraints, as an ECO round reads its stage. The
+    # round's placement estimate is left out, since every net of a routed stage is extracted and the estimate
+    # cost 0.5 GB without moving the worst hold.
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef_path
+    }
+    read_mode_constraints func
+}
 
 set corners [sta::scenes]
 set stage_hold {}
 foreach corner $corners {
     dict set stage_hold $corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
 }
-puts [format "hold_buffer_census: worst hold slow %.1f ps, fast %.1f ps (stage log %s, %s)" \
-    [dict get $stage_hold slow] [dict get $stage_hold fast] $logged_slow_hold $logged_fast_hold]
+puts [format "hold_buffer_census: worst hold slow %.1f ps, fast %.1f ps (%s in %s: %s, %s)" \
+    [dict get $stage_hold slow] [dict get $stage_hold fast] $figure_line $figure_log $logged_slow_hold $logged_fast_hold]
 if {abs([dict get $stage_hold slow] - $logged_slow_hold) > 0.5 || abs([dict get $stage_hold fast] - $logged_fast_hold) > 0.5} {
     census_error "session hold differs from the stage log by more than 0.5 ps"
 }
@@ -361,7 +506,7 @@ proc stat {class field {default 0}} {
     set key [list $class $field]
     return [expr {[dict exists $stats $key] ? [dict get $stats $key] : $default}]
 }
-set endpoint_table [open [file join $reports hold_buffer_endpoints.tsv] w]
+set endpoint_table [open [file join $reports hold_buffer_endpoints$suffix.tsv] w]
 puts $endpoint_table [join {endpoint class unit cells corner bare_slack_ps skew_ps capture_branch launch_branch distance_um start} \t]
 dict for {endpoint class} $endpoint_info {
     bump $class endpoints
@@ -435,11 +580,21 @@ proc percentile {values fraction} {
 }
 proc field {fields name} { return [expr {[dict exists $fields $name] ? [dict get $fields $name] : 0}] }
 
-set report [open [file join $reports hold_buffer_census.txt] w]
+set report [open [file join $reports hold_buffer_census$suffix.txt] w]
 foreach channel [list stdout $report] {
     puts $channel [format "hold cells: %d buffers and %d delay cells, %.1f um2, in %d of %d endpoints' cones, %d through logic, %d without an endpoint" \
         $found_buffers $found_delay_cells $area_sum [dict size $endpoint_info] [dict size $endpoint_pins] $logic_cells $unplaced]
-    dict for {key count} $masters { puts $channel "master [lindex $key 0] [lindex $key 1] $count" }
+    puts $channel "master | hold buffers | delay cells | area um2"
+    foreach master [lsort -unique [lmap key [dict keys $masters] { lindex $key 0 }]] {
+        set counts [lmap kind {buffer delay} { expr {[dict exists $masters [list $master $kind]] ? [dict get $masters [list $master $kind]] : 0} }]
+        set area [expr {[tcl::mathop::+ {*}$counts] * [dict get $master_area $master]}]
+        puts $channel [format "%s | %d | %d | %.1f" $master {*}$counts $area]
+    }
+    puts $channel "stage log | hold buffers | resizer's count | delay cells | cells added"
+    dict for {name counts} $logged {
+        puts $channel [format "%s | %d | %d | %d | %d" $name [dict get $counts buffers] [dict get $counts resizer] \
+            [dict get $counts delay] [dict get $counts added]]
+    }
     puts $channel "class | buffers | delay cells | area um2 | endpoints | slow | fast | gated capture, free launch (cells) | skew alone (cells) | skew p10/p50/p90 ps | bare slack p50 ps"
     foreach class [lsort [dict keys $classes]] {
         set fields [dict get $classes $class]
