@@ -30,25 +30,32 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py 
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/finish.tcl
 
 # Timing ECO on the routed database, in up to four rounds, each a repair and legalization followed by routing of
-# the touched nets only. A round whose layout already meets its trigger (setup and hold at both corners over
-# ECO_TRIGGER_PS, no slew or capacitance miss and, where the round mends the tree, no tree pin over
-# ECO_CLOCK_TRIGGER_PS) changes nothing and copies its outputs, so the later rounds cost minutes once one has
-# landed. The first round repairs the finish stage and mends the tree nets that routing took over the slew limit;
-# the second repairs the routed and extracted first round, its tree included, and the third and fourth what the
+# the touched nets only. A round whose layout already meets its triggers (setup at both corners over
+# ECO_TRIGGER_PS and hold over ECO_HOLD_TRIGGER_PS, no slew or capacitance miss and, where the round mends the
+# tree, no tree pin over ECO_CLOCK_TRIGGER_PS) changes nothing and copies its outputs, so the later rounds cost
+# minutes once one has landed. The first round repairs the finish stage and mends any tree net that routing took
+# over the slew limit; the second repairs the routed and extracted first round, and the third and fourth what the
 # routing of the round before cost.
+# Hold is repaired with 5 ps in hand and triggers a round only below 0.5 ps. A round's routing moves only the nets
+# that it touched, and the tree stage and global route already hold every class to its margin, so a larger margin
+# here would add a cell to each of the many endpoints that routing leaves a few picoseconds clear.
 ECO_TRIGGER_PS       := 3
+ECO_HOLD_TRIGGER_PS  := 0.5
 ECO_CLOCK_TRIGGER_PS := 58
 CTS_COMMON := flow/clock_procs.tcl
 ECO_ROUTE  := flow/eco_route.tcl flow/eco_route.sh
-ECO_ENV    := ECO_TRIGGER_PS=$(ECO_TRIGGER_PS) ECO_CLOCK_TRIGGER_PS=$(ECO_CLOCK_TRIGGER_PS)
+ECO_ENV    := ECO_TRIGGER_PS=$(ECO_TRIGGER_PS) ECO_HOLD_TRIGGER_PS=$(ECO_HOLD_TRIGGER_PS) \
+              ECO_CLOCK_TRIGGER_PS=$(ECO_CLOCK_TRIGGER_PS)
 eco: $(BUILD)/7_eco.gds
 eco-repair: $(BUILD)/7_eco_repaired.odb
 
-# The first round holds the tree to 55 ps at the slow corner against the 60 ps limit, since routing the tree's
-# changes took up to 5 ps more
+# The first round mends only tree nets over 57 ps at the slow corner, which the tree stage's limits leave to the
+# few nets that route much longer than their estimate: each tree edit moves the clock of every register behind it,
+# and with edits at 55 ps a round repaired to +10.6 ps of setup and +5.0 ps of hold routed to +1.0 and -2.3 ps.
+# It keeps 15 ps of setup for the routing of its own changes, as the second round does.
 $(BUILD)/7_1_eco_repaired.odb: $(BUILD)/6_final.gds flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
-	  ECO_CLOCK_SLEW_PS=55 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_1_eco.log flow/eco.tcl
+	ECO_FROM=6_final ECO_TO=7_1_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_DRIVE_PS=57 \
+	  ECO_CLOCK_SLEW_PS=57 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_1_eco.log flow/eco.tcl
 
 $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_1_eco 0 "$(OPENROAD_ROUTE)"
@@ -56,21 +63,21 @@ $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMO
 # The second round keeps 15 ps of setup, since a first round lost 8 of its 10 ps to the routing of its changes.
 # Its tree edits make drivers stronger only, so the extracted wires stay valid.
 $(BUILD)/7_2_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=7_1_eco ECO_TO=7_2_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	ECO_FROM=7_1_eco ECO_TO=7_2_eco ECO_SETUP_MARGIN_PS=15 ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_DRIVE_PS=57 \
 	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_2_eco.log flow/eco.tcl
 
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_2_eco 0 "$(OPENROAD_ROUTE)"
 
 $(BUILD)/7_3_eco_repaired.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=7_2_eco ECO_TO=7_3_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	ECO_FROM=7_2_eco ECO_TO=7_3_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_DRIVE_PS=57 \
 	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_3_eco.log flow/eco.tcl
 
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_3_eco 0 "$(OPENROAD_ROUTE)"
 
 $(BUILD)/7_eco_repaired.odb: $(BUILD)/7_3_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
-	ECO_FROM=7_3_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_CLOCK_DRIVE_PS=55 \
+	ECO_FROM=7_3_eco ECO_TO=7_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_DRIVE_PS=57 \
 	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco_repaired.odb $(ECO_ROUTE) flow/stream_gds.py flow/layout_image.py $(BACKEND_COMMON)

@@ -106,7 +106,7 @@ proc write_stage_gds {stage} {
 # design (estimate none) the new cells are legalized later.
 # Slacks and the -slack_max bound are in the Liberty time unit, ps for the kit, as OpenSTA's commands take and give
 # them; the margin is compared with them directly.
-proc repair_hold_at_pins {margin_ps rounds {estimate placement}} {
+proc repair_hold_at_pins {margin_ps rounds {estimate placement} {lib_pins {}}} {
     if {$estimate ni {placement global_routing none}} { error "repair_hold_at_pins: no estimate $estimate" }
     set block [ord::get_db_block]
     set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -119,6 +119,7 @@ proc repair_hold_at_pins {margin_ps rounds {estimate placement}} {
                               -endpoint_path_count 1 -slack_max $margin_ps] {
                 set pin [get_property $path endpoint]
                 if {[get_property $pin direction] ne "input"} continue
+                if {[llength $lib_pins] && [get_property $pin lib_pin_name] ni $lib_pins} continue
                 set short [expr {$margin_ps - [get_property $path slack]}]
                 set name [get_full_name $pin]
                 if {![dict exists $pins $name] || [dict get $pins $name] < $short} { dict set pins $name $short }
@@ -158,3 +159,68 @@ proc repair_hold_at_pins {margin_ps rounds {estimate placement}} {
     return $added
 }
 set ::hold_pin_index 0
+
+# Hold repair with a margin for each endpoint class
+# repair_timing takes one margin for every endpoint. Classes that need more than the base margin get it as extra
+# hold uncertainty on their capture clock pins for the length of the repair: the macros' clock pins, and those of
+# the registers that capture an input port, the scan input included. A register's functional D and scan input
+# share one clock pin, so the repair gives both the base margin, which is the scan shift hops' own, and functional
+# D pins still short of theirs then take a delay cell each. The kit's delay cells are freed for the repair, since
+# the resizer then takes HB4xp67, which has the most delay for its area.
+proc hold_class_pins {} {
+    set block [ord::get_db_block]
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin is_clock]} { lappend macro_pins $pin }
+        }
+    }
+    set port_pins {}
+    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set pin [get_property $path endpoint_clock_pin]
+        if {$pin ne ""} { dict set port_pins [get_full_name $pin] $pin }
+    }
+    return [list macro $macro_pins input [dict values $port_pins]]
+}
+
+proc repair_hold_by_class {base_margin class_margins setup_margin max_buffer_percent {estimate placement}} {
+    # The repair keeps off the input ports' nets, whose endpoints take delay cells at their pins instead
+    set input_nets [port_input_nets]
+    set uncertainty 10.0
+    set raised {}
+    dict for {class pins} [hold_class_pins] {
+        if {![dict exists $class_margins $class] || ![llength $pins]} continue
+        set extra [expr {[dict get $class_margins $class] - $base_margin}]
+        if {$extra <= 0} continue
+        set probe [get_cells -of_objects [lindex $pins 0]]
+        set before [get_property [lindex [find_timing_paths -path_delay min -to $probe] 0] slack]
+        set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+        set after [get_property [lindex [find_timing_paths -path_delay min -to $probe] 0] slack]
+        if {abs($before - $after - $extra) > 0.5} {
+            error "repair_hold_by_class: the $class pins' uncertainty moved hold by [expr {$before - $after}] ps, not $extra"
+        }
+        lappend raised {*}$pins
+        puts [format "hold: %d %s clock pins repaired to a %.0f ps margin" [llength $pins] $class \
+            [dict get $class_margins $class]]
+    }
+    set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    unset_dont_use $delay_cells
+    set_nets_dont_touch $input_nets 1
+    set status [catch {repair_timing -hold -hold_margin $base_margin -setup_margin $setup_margin \
+                           -max_buffer_percent $max_buffer_percent} message]
+    set_nets_dont_touch $input_nets 0
+    set_dont_use $delay_cells
+    if {$status} { puts "hold: repair stopped: $message" }
+
+    # What the buffers at the drivers leave (RSZ-0064: most are scan inputs, whose drivers also start
+    # setup-critical paths) gets a delay cell at the endpoint pin, and so do the functional D pins short of their
+    # own margin, which the shared clock pin keeps from the repair above
+    set delay_cell_count [repair_hold_at_pins $base_margin 3 $estimate]
+    if {[dict exists $class_margins functional] && [dict get $class_margins functional] > $base_margin} {
+        incr delay_cell_count [repair_hold_at_pins [dict get $class_margins functional] 3 $estimate D]
+    }
+    if {[llength $raised]} { unset_clock_uncertainty -hold $raised }
+    return $delay_cell_count
+}

@@ -33,14 +33,29 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 
+# Clock gates
+# At the kit's smallest gate, 30 gate nets broke the tree's slew estimate and took a buffer beside the gate, a
+# level more under each. Every gate is therefore built at ICGx4 ahead of the tree: on release 1.0.1's placement no
+# gate net then went over, and the registers' mean arrival came 12 ps earlier.
+set clock_gate ICGx4_ASAP7_75t_L
+set resized_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate]
+    incr resized_gates
+}
+puts "cts: $resized_gates clock gates at $clock_gate"
+
 # Tree
 # No non-default rule on the tree's nets, since repair after the tree can stop on one (ODB-0445).
-# Buffers every 40 um at most along the trunk and at branch ends farther than that: the first pass had trunk nets
-# of 80 to 157 um with one BUFx12f each, and the leaf buffers' inputs there reached 98 ps of slew at typical.
+# The builder's own buffer spacing is kept. A buffer every 40 um along the trunk cost 76 ps of insertion on
+# release 1.0.1's placement (409 against 333 ps at the slow corner), and the long nets that it was meant to fix
+# are split on their slew below.
+# The builder adds no dummy loads. On release 1.0.1's placement its 961 loads cost the tree 0.8 mW (slow corner,
+# every clock toggling) and held the mean insertion only 1 ps later.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -distance_between_buffers 40 -branching_point_buffers_distance 40 \
-    -repair_clock_nets -apply_ndr none
+    -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
 # The net that a clock pin's branch starts from: up through tree buffers to a gate, a port or the root
 proc branch_root {net} {
@@ -122,15 +137,177 @@ foreach clock [all_clocks] {
 }
 puts "cts: register clock arrival $target"
 
-# SRAM clock pins onto the register tree
-# Each macro gets a buffer of its own beside its pins. Its input taps the leaf of the macro's clock branch whose
-# arrival, with the buffer and the wire to the macro, comes nearest the registers' mean, so that hold at the
-# macro inputs stays small. Each round corrects the estimate by what it measured and tries the next best tap;
-# the best tap seen is kept.
+# Clock gates onto leaves near the registers' mean
+# The mean, as the port budgets take it, lies midway between the early and late arrivals of the slow corner.
+# The tree builder places each gate by its own estimate of the branch below, and on release 1.0.1's placement the
+# registers behind the queue banks' staging gates came out up to 50 ps after the mean while others were 40 ps
+# before it. A gate whose registers' mean lies more than gate_limit after the mean moves, as the macros do below,
+# to the leaf within reach whose arrival plus the gate's own insertion (its registers' mean less the arrival at
+# its clock pin) comes nearest the mean. A leaf takes gate_leaf_limit gates at most, since each one slows it.
+# Early gates stay where they are: moving them later balanced the branches but raised the mean by 4 ps.
 set wire_ps_per_um 0.3
-set buffer_ps 15.0
+set gate_limit 12.0
+set gate_reach 30.0
+set gate_rounds 3
+set gate_leaf_limit 2
+
+proc gated_arrivals {net clock} {
+    set arrivals {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} continue
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+                continue
+            }
+            set pin [timing_pin $iterm]
+            # The property brings the arrivals up to date, which the vertex walk below does not
+            get_property $pin arrival_max_rise
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {[dict exists $times $clock slow]} { lappend arrivals [sta::time_sta_ui [dict get $times $clock slow]] }
+        }
+    }
+    return $arrivals
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set output [[$inst findITerm GCLK] getNet]
+    if {[$pin getNet] eq "NULL" || $output eq "NULL"} continue
+    set clock [get_full_name [lindex [get_property [timing_pin $pin] clocks] 0]]
+    lassign [$pin getAvgXY] found x y
+    dict set gates [$inst getName] [dict create pin $pin output $output clock $clock x $x y $y \
+        first [$pin getNet] best [$pin getNet] best_error Inf correction 0.0 tried {}]
+}
+set gate_branches {}
+proc gate_error {gate} {
+    set arrivals [gated_arrivals [dict get $gate output] [dict get $gate clock]]
+    if {![llength $arrivals]} { return 0.0 }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [expr {$mean - [dict get $::target [dict get $gate clock]]}]
+}
+set moving {}
+dict for {name gate} $gates {
+    set error [gate_error $gate]
+    dict set gate first_error $error
+    dict set gate best_error [expr {abs($error)}]
+    dict set gates $name $gate
+    if {$error > $gate_limit} { lappend moving $name }
+}
+puts [format "cts: %d of %d clock gates' registers more than %.0f ps after the mean" [llength $moving] \
+    [dict size $gates] $gate_limit]
+for {set round 0} {$round < $gate_rounds && [llength $moving]} {incr round} {
+    set joined {}
+    foreach name $moving {
+        set gate [dict get $gates $name]
+        set pin [dict get $gate pin]
+        set root [branch_root [$pin getNet]]
+        if {![dict exists $gate_branches [$root getName]]} { dict set gate_branches [$root getName] [branch_nets $root] }
+        set arrival [get_property [timing_pin $pin] arrival_max_rise]
+        set goal [expr {$arrival - [gate_error $gate] - [dict get $gate correction]}]
+        set chosen ""
+        foreach candidate [ranked_taps [dict get $gate_branches [$root getName]] [dict get $gate x] [dict get $gate y] \
+                               $goal 0.0 $gate_reach] {
+            set net_name [[lindex $candidate 0] getName]
+            if {[lindex $candidate 0] in [dict get $gate tried]} continue
+            if {[dict exists $joined $net_name] && [dict get $joined $net_name] >= $gate_leaf_limit} continue
+            set chosen $candidate
+            break
+        }
+        if {$chosen eq ""} continue
+        dict incr joined [[lindex $chosen 0] getName]
+        move_iterm $pin [lindex $chosen 0]
+        dict set gate estimate [expr {[lindex $chosen 1] - $arrival}]
+        dict set gate arrival $arrival
+        dict lappend gate tried [lindex $chosen 0]
+        dict set gates $name $gate
+    }
+    estimate_parasitics -placement
+    foreach name $moving {
+        set gate [dict get $gates $name]
+        if {![dict exists $gate estimate]} continue
+        set pin [dict get $gate pin]
+        set error [gate_error $gate]
+        if {abs($error) < [dict get $gate best_error]} {
+            dict set gate best [$pin getNet]
+            dict set gate best_error [expr {abs($error)}]
+        }
+        set moved [expr {[get_property [timing_pin $pin] arrival_max_rise] - [dict get $gate arrival]}]
+        dict set gate correction [expr {$moved - [dict get $gate estimate]}]
+        dict unset gate estimate
+        dict set gates $name $gate
+    }
+}
+set gate_report [open $reports/4_cts_gate_taps.txt w]
+set moved 0
+foreach name $moving {
+    set gate [dict get $gates $name]
+    move_iterm [dict get $gate pin] [dict get $gate best]
+    if {[dict get $gate best] ne [dict get $gate first]} { incr moved }
+}
+estimate_parasitics -placement
+dict for {name gate} $gates {
+    puts $gate_report [format "%s %+.1f ps from the mean, %+.1f before" $name [gate_error $gate] [dict get $gate first_error]]
+}
+close $gate_report
+puts "cts: $moved clock gates moved to other leaves"
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    dict set target $name [mean_clock_arrival $name slow]
+}
+puts "cts: register clock arrival after the gate moves $target"
+
+# SRAM clock pins onto the register tree
+# Each macro gets a buffer of its own beside its pins. Its input taps the tree net of the macro's clock branch
+# whose arrival, with the buffer and the wire to the macro, comes nearest macro_lead before the registers' mean. Each
+# round corrects the estimate by what it measured and tries the next best tap; the best tap seen is kept.
+# The macros are clocked early on purpose. Their inputs need a long hold at the typical view with the doubled
+# derate, and on release 1.0.1's build 2,438 hold cells delayed them. The same layout had 321 ps of setup at the
+# macro inputs and 139 ps of hold at the registers behind the macro outputs at the slow corner, while the bank read
+# path from the macro outputs had 75 ps of setup, so an early macro clock costs nothing that is short and gains
+# the read path what it takes from the inputs' hold. The goal is in late arrivals, which the 5% derate sets
+# apart from the mean.
+# A macro may tap any tree net below the trunk, not only a leaf: near most macros the leaves arrived 60 to 120 ps
+# after the goal. The macro buffer takes 35 to 48 ps to the two clock pins of its macro.
+set macro_lead 50.0
+set wire_ps_per_um 0.3
+set buffer_ps 40.0
 set tap_rounds 3
 set tap_reach 30.0
+set trunk_depth 3
+
+proc tree_nets {root trunk_depth} {
+    set found {}
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        set points {}
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            lappend points {*}[lrange [$iterm getAvgXY] 1 2]
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf_macro* [$inst getName]]} continue
+            lappend arrivals [get_property [timing_pin $iterm] arrival_max_rise]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend pending [list $output [expr {$depth + 1}]] }
+        }
+        if {$depth >= $trunk_depth && [llength $arrivals]} {
+            lappend found [list $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $points]
+        }
+    }
+    return $found
+}
 
 set macro_clocks {}
 foreach entry $macro_clock_pins {
@@ -158,9 +335,9 @@ estimate_parasitics -placement
 set branches {}
 dict for {index tap} $taps {
     set root [dict get $tap root]
-    if {![dict exists $branches [$root getName]]} { dict set branches [$root getName] [branch_nets $root] }
+    if {![dict exists $branches [$root getName]]} { dict set branches [$root getName] [tree_nets $root $trunk_depth] }
     set clock [lindex [get_property [timing_pin [dict get $tap pin]] clocks] 0]
-    dict set taps $index goal [dict get $target [get_full_name $clock]]
+    dict set taps $index goal [expr {1.05 * ([dict get $target [get_full_name $clock]] - $macro_lead)}]
 }
 
 for {set round 0} {$round < $tap_rounds} {incr round} {
@@ -168,7 +345,12 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
         set nets [dict get $branches [[dict get $tap root] getName]]
         set goal [expr {[dict get $tap goal] - [dict get $tap correction]}]
         foreach candidate [ranked_taps $nets [dict get $tap x] [dict get $tap y] $goal $buffer_ps $tap_reach] {
-            if {[lindex $candidate 0] ni [dict get $tap tried]} break
+            if {[lindex $candidate 0] in [dict get $tap tried]} continue
+            set taken 0
+            foreach iterm [[lindex $candidate 0] getITerms] {
+                if {[string match clkbuf_macro* [[$iterm getInst] getName]]} { set taken 1 }
+            }
+            if {!$taken} break
         }
         move_iterm [[dict get $tap buffer] findITerm A] [lindex $candidate 0]
         dict set tap current $candidate
@@ -195,7 +377,7 @@ estimate_parasitics -placement
 set macro_report [open $reports/4_cts_macro_clocks.txt w]
 dict for {index tap} $taps {
     set pin [timing_pin [dict get $tap pin]]
-    puts $macro_report [format "%s %.1f ps, registers' mean %.1f ps" [get_full_name $pin] \
+    puts $macro_report [format "%s late arrival %.1f ps, goal %.1f ps" [get_full_name $pin] \
         [get_property $pin arrival_max_rise] [dict get $tap goal]]
 }
 close $macro_report
@@ -203,57 +385,49 @@ detailed_placement
 
 # Clock path slew
 # The tree builder hung up to 16 leaf buffers on one net, and their inputs reached 102 ps at the slow corner after
-# routing, against the clock path limit of 60 ps. Each tree net whose loads see more than the limit on the placement
-# estimate gets a second driver beside its first, which takes the loads on the far half of the net's longer side.
-# The estimate read 57 ps where routing later gave 88, so the limit here keeps a margin. A clock port whose root
-# buffer lies far from the pin gets a buffer at the pin.
-set clock_slew_estimate_limit 48.0
-set clock_split_rounds 4
+# routing, against the clock path limit of 60 ps. Each tree net whose loads see more than its limit on the placement
+# estimate gets a second driver beside its first, which takes the loads on the far half of the net's longer side;
+# a net of three loads or fewer gets a repeater halfway to its farthest load instead. A clock port whose root buffer
+# lies far from the pin first gets a buffer at the pin.
+# The limit falls with the net's span, because long nets route longer than the estimate. On release 1.0.1's layout
+# the routed slew exceeded the tree stage's estimate by 17% at the 95th percentile on nets of 15 to 30 um, by 36%
+# at 30 to 45 um, by 56% at 45 to 60 um and by 72% beyond, so that 10 tree nets went over 55 ps after routing and
+# the first ECO round had to mend the tree. Each limit keeps such a net under 55 ps.
+set clock_slew_limits {30 48.0 45 40.0 60 35.0 Inf 32.0}
+set clock_split_rounds 5
 
-set split_index 0
-for {set round 0} {$round < $clock_split_rounds} {incr round} {
-    estimate_parasitics -placement
-    set over {}
-    foreach clock_net [sta::find_all_clk_nets] {
-        set net [$block findNet [$clock_net getName]]
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set worst [expr {max($worst, [pin_slew_ps $iterm])}]
-        }
-        if {$worst <= $clock_slew_estimate_limit} continue
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            lappend over [list $net $worst]
-            continue
-        }
-        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            incr split_index [split_clock_net $net split_$split_index]
-            continue
-        }
-        # A clock gate drives its loads through a tree buffer placed beside it
-        lassign [[$driver getInst] getLocation] x y
-        buffer_clock_net $net gate_$split_index $x $y
-        incr split_index
-        lappend over [list $net $worst]
+proc net_span_um {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
     }
-    puts [format "cts: slew round %d, %d tree nets split or buffered so far, %d nets over %.0f ps with a gate or a port as driver" $round $split_index \
-        [llength $over] $clock_slew_estimate_limit]
-    foreach entry [lrange $over 0 9] {
-        lassign $entry net worst
-        set driver [net_driver $net]
-        set master [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
-        puts [format "cts:   %s %.1f ps, driven by %s" [$net getName] $worst $master]
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
     }
-    detailed_placement
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc clock_slew_limit {net} {
+    set span [net_span_um $net]
+    foreach {reach limit} $::clock_slew_limits {
+        if {$span <= $reach} { return $limit }
+    }
 }
 
 foreach port_name {core_clk telemetry_clk} {
+    estimate_parasitics -placement
     set bterm [$block findBTerm $port_name]
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     set worst [tcl::mathfunc::max 0.0 {*}[lmap iterm $loads { pin_slew_ps $iterm }]]
-    if {$worst <= $clock_slew_estimate_limit} continue
+    if {$worst <= [clock_slew_limit $net]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2000)}]
@@ -262,6 +436,70 @@ foreach port_name {core_clk telemetry_clk} {
     puts [format "cts: %s drove its root at %.1f ps, buffered at the pin" $port_name $worst]
 }
 detailed_placement
+
+set split_index 0
+for {set round 0} {$round < $clock_split_rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    set edits 0
+    foreach clock_net [sta::find_all_clk_nets] {
+        set net [$block findNet [$clock_net getName]]
+        set limit [clock_slew_limit $net]
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        set worst [tcl::mathfunc::max 0.0 {*}[lmap iterm $loads { pin_slew_ps $iterm }]]
+        if {$worst <= $limit} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            lappend over [list $net $worst]
+            continue
+        }
+        if {[string match clkbuf_macro* [[$driver getInst] getName]]} {
+            # A macro's own buffer gets stronger rather than a level more
+            set stronger {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+            set master [[[$driver getInst] getMaster] getName]
+            if {[dict exists $stronger $master]} {
+                [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+                incr edits
+            } else {
+                lappend over [list $net $worst]
+            }
+            continue
+        }
+        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            if {[llength $loads] > 3} {
+                incr edits [split_clock_net $net split_$split_index]
+                incr split_index
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set far [lindex [lsort -real -decreasing -index 1 [lmap iterm $loads {
+                lassign [$iterm getAvgXY] found load_x load_y
+                list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            }]] 0 0]
+            lassign [$far getAvgXY] found far_x far_y
+            buffer_clock_net $net repeat_$split_index [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}] [list $far]
+            incr split_index
+            incr edits
+            continue
+        }
+        # A clock gate drives its loads through a tree buffer placed beside it
+        lassign [[$driver getInst] getLocation] x y
+        buffer_clock_net $net gate_$split_index $x $y
+        incr split_index
+        incr edits
+        lappend over [list $net $worst]
+    }
+    puts [format "cts: slew round %d, %d tree nets split or buffered, %d nets over their limit with a gate or a port as driver" \
+        $round $edits [llength $over]]
+    foreach entry [lrange $over 0 9] {
+        lassign $entry net worst
+        set driver [net_driver $net]
+        set master [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
+        puts [format "cts:   %s %.1f ps, driven by %s" [$net getName] $worst $master]
+    }
+    detailed_placement
+    if {!$edits} break
+}
 estimate_parasitics -placement
 
 # Constraints against the built tree
@@ -362,9 +600,11 @@ estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # Repair
-# Slew and capacitance keep a margin, since detailed routing adds to the estimate: with none, 1,364 pins were over
-# the slow corner's 320 ps after extraction.
-repair_design -slew_margin 15 -cap_margin 15
+# Slew and capacitance keep a margin of 5%, since detailed routing adds to the estimate: with none, 1,364 pins were
+# over the slow corner's 320 ps after extraction. At 15%, 1,349 of the 1,477 buffers that the stage made on
+# release 1.0.1's build served the margin alone (runs/repair_buffers.rst); global route and the ECO rounds repair
+# what the longer wires add.
+repair_design -slew_margin 5 -cap_margin 5
 
 # Setup repair closes the last tens of picoseconds. A miss of more than a fifth of the core period lies in the
 # logic, and repair on it ran for hours without a pass, so it is skipped then and the miss stays in the report.
@@ -374,19 +614,16 @@ if {$setup_wns > -250.0} {
 } else {
     puts [format "cts: setup repair skipped, slow-corner WNS %.1f ps" $setup_wns]
 }
-# Hold repair may stop at its buffer limit; the stage then goes on, so that the misses show in its report.
-# It keeps off the input ports' nets and keeps 50 ps of setup on every path that it delays: on the last layout it
-# put four buffers (130 ps) on delta_queue ahead of the grant's rank logic, and setup there fell by about 40 ps
-# from the tree to the routed database.
-set input_nets [port_input_nets]
-set_nets_dont_touch $input_nets 1
-if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 50 -max_buffer_percent 30} message]} {
-    puts "cts: hold repair stopped: $message"
-}
-set_nets_dont_touch $input_nets 0
-# What the buffers at the drivers leave (RSZ-0064: most are scan inputs, whose drivers also start setup-critical
-# paths) gets a delay cell at the endpoint pin. Sign-off's hold came out 9 ps better than the tree's estimate.
-puts "cts: [repair_hold_at_pins 10 3] delay cells at hold endpoints"
+
+# Hold
+# The margins over the 10 ps uncertainty come from the change of each endpoint class's hold slack between this
+# stage and the routed extraction of release 1.0.1's build (runs/hold_margins.rst). The repair keeps 50 ps of
+# setup on every path that it delays: on an earlier layout it put four buffers (130 ps) on delta_queue ahead of the
+# grant's rank logic, and setup there fell by about 40 ps from the tree to the routed database. It may stop at its
+# buffer limit; the stage then goes on, so that the misses show in its report.
+set hold_margin $cts_hold_margins(base)
+set class_margins [array get cts_hold_margins]
+puts "cts: [repair_hold_by_class $hold_margin $class_margins 50 30] delay cells at hold endpoints"
 detailed_placement
 check_placement
 estimate_parasitics -placement

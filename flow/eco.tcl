@@ -6,7 +6,8 @@
 # layout meets its trigger changes nothing. flow/backend.mk names the stages and margins.
 #   ECO_FROM, ECO_TO        stage read (its .odb and .spef) and stage written (ECO_TO_repaired.odb, ECO_TO.guide)
 #   ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS
-#   ECO_TRIGGER_PS          setup and hold under this at either corner start a repair
+#   ECO_TRIGGER_PS          setup under this at either corner starts a repair
+#   ECO_HOLD_TRIGGER_PS     hold under this at either corner starts a repair
 #   ECO_CLOCK_TRIGGER_PS    a tree pin over this slew at the slow corner starts a repair, where the round mends the tree
 #   ECO_CLOCK_DRIVE_PS      tree nets with a pin over this slew at the slow corner get a stronger driver of the
 #                           same kind; 0 leaves the drivers as they are
@@ -16,7 +17,7 @@
 source flow/platform.tcl
 source flow/backend_procs.tcl
 foreach name {ECO_FROM ECO_TO ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_CLOCK_DRIVE_PS ECO_CLOCK_SLEW_PS ECO_TRIGGER_PS
-              ECO_CLOCK_TRIGGER_PS} {
+              ECO_HOLD_TRIGGER_PS ECO_CLOCK_TRIGGER_PS} {
     if {![info exists ::env($name)]} { error "eco: $name is not set" }
 }
 set from $::env(ECO_FROM)
@@ -26,6 +27,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set clock_drive_limit $::env(ECO_CLOCK_DRIVE_PS)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
 set trigger $::env(ECO_TRIGGER_PS)
+set hold_trigger $::env(ECO_HOLD_TRIGGER_PS)
 set clock_trigger $::env(ECO_CLOCK_TRIGGER_PS)
 
 read_kit_libs {slow fast}
@@ -47,7 +49,7 @@ global_route -start_incremental
 # OpenSTA timed it at the driver with no wire: a delay cell at a far load of an input port's buffer read 15 ps
 # less hold at that load instead of 30 ps more, so the rounds stacked up to three cells on a pin. Every net is
 # therefore estimated on placement first and then takes the stage's extraction, so that a net the repair changes
-# falls back to Steiner wires; its other loads then read 1 to 8 ps early, the safe side for hold.
+# falls back to Steiner wires; its other loads then read 3 to 9 ps early, the safe side for hold.
 # The kit has one set of extraction rules, so both corners read the stage's extraction. The SDC comes after it,
 # since the port budgets take the register nearest the mean clock arrival as their reference: read before the
 # parasitics, that choice was made on bare wires and fell on a register whose late arrival was 9.6 ps earlier
@@ -77,7 +79,8 @@ foreach corner [sta::scenes] {
     set scene [sta::find_scene $corner]
     foreach {kind min_max} {setup max hold min} {
         set slack [expr {1e12 * [sta::worst_slack_scene $scene $min_max]}]
-        if {$slack < $trigger} { lappend misses [format "%s %s %.1f ps" $corner $kind $slack] }
+        set limit [expr {$kind eq "hold" ? $hold_trigger : $trigger}]
+        if {$slack < $limit} { lappend misses [format "%s %s %.1f ps" $corner $kind $slack] }
     }
 }
 foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
@@ -93,9 +96,10 @@ if {$clock_drive_limit > 0 || $clock_slew_limit > 0} {
     if {$worst_clock > $clock_trigger} { lappend misses [format "clock slew %.1f ps" $worst_clock] }
 }
 if {![llength $misses]} {
-    puts [format "eco: %s meets the %.1f ps trigger and every limit; %s is %s unchanged" $from $trigger $to $from]
+    puts [format "eco: %s meets the %.1f ps setup and %.1f ps hold triggers and every limit; %s is %s unchanged" \
+        $from $trigger $hold_trigger $to $from]
     set marker [open $results/${to}.unchanged w]
-    puts $marker "$from meets the trigger of $trigger ps"
+    puts $marker "$from meets the triggers of $trigger ps for setup and $hold_trigger ps for hold"
     close $marker
     # The copy takes the time it is made, not the stage's, so that make keeps the stages after it
     file copy -force [checkpoint $from] [checkpoint ${to}_repaired]
@@ -204,13 +208,7 @@ if {$clock_drive_limit > 0 || $clock_slew_limit > 0} {
 # ahead of a setup-critical cone.
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-set input_nets [port_input_nets]
-set_nets_dont_touch $input_nets 1
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5} message]} {
-    puts "eco: hold repair stopped: $message"
-}
-set_nets_dont_touch $input_nets 0
-repair_hold_at_pins $hold_margin 3 none
+puts "eco: [repair_hold_by_class $hold_margin {} $setup_margin 5 none] delay cells at hold endpoints"
 puts "eco: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance limit misses"
 
 # Only new and resized cells move; every other cell is locked through legalization

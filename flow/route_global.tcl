@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # Repair on global-route parasitics, with the tree stage's margins
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
@@ -61,9 +61,9 @@ if {$setup_wns < 0} {
 # Hold on global-route parasitics
 # The tree stage's hold rests on placement estimates. On global routes the clock wires read longer, and the fast
 # corner went from +10.0 to -18.9 ps by the end of this stage, and to -24.5 ps after extraction, so every routed
-# layout needed several ECO rounds. Hold is repaired here with 15 ps in hand for the 6 to 10 ps that detailed
-# routing took, keeping 5 ps of setup, and away from the input ports' nets as on the tree; the endpoint delay
-# cells take what that leaves.
+# layout needed several ECO rounds. Hold is repaired here with each endpoint class's margin for what detailed
+# routing takes (flow/settings.tcl, runs/hold_margins.rst), keeping 5 ps of setup, and away from the input ports'
+# nets as on the tree; the endpoint delay cells take what that leaves.
 # The repair reads a snapshot of the global-route estimate, with the nets it changes on placement estimates, as
 # the ECO rounds do with their extraction: repairing on live global routes reroutes each changed net at every
 # move, and ran single-threaded for over 15 minutes without finishing its first pass.
@@ -83,13 +83,8 @@ foreach corner [sta::scenes] {
     read_spef -corner $corner $estimate
 }
 report_stage 5_1_grt_hold_snapshot
-set input_nets [port_input_nets]
-set_nets_dont_touch $input_nets 1
-if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 5} message]} {
-    puts "route_global: hold repair stopped: $message"
-}
-set_nets_dont_touch $input_nets 0
-puts "route_global: [repair_hold_at_pins 15 3 none] delay cells at hold endpoints"
+set class_margins [array get grt_hold_margins]
+puts "route_global: [repair_hold_by_class $grt_hold_margins(base) $class_margins 5 5 none] delay cells at hold endpoints"
 report_stage 5_1_grt_hold_repaired
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_hold.rpt

@@ -28,3 +28,7 @@ set place_timing_overflow {60 30}
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# Hold margins over the 10 ps uncertainty, by endpoint class, at the tree stage and at global route
+array set cts_hold_margins {base 5.0 functional 9.0 macro 13.0 input 8.0}
+array set grt_hold_margins {base 6.0 functional 10.0 macro 14.0 input 7.0}

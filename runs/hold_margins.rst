@@ -256,3 +256,28 @@ script stopped with exit status 1 (paths shortened here)::
     hold_margin_census: FAIL cannot read .../7_eco_missing.spef (HOLD_SPEF)
 
 The global-route session at the default tolerance, shown above, stopped in the same way.
+
+Margins taken by the flow
+-------------------------
+
+The figures above come from a flow whose first routed ECO round edited the tree: it made 20 tree drivers stronger
+and split four tree nets after routing, and the scan hops' tail of losses over 10 ps is clock-side almost without
+exception. The flow that follows this record builds the tree to its slew limit at the tree stage instead, so that
+edit and most of that tail should go. We therefore take the tail that the kept endpoints give (the "kept only"
+column) rather than the one that the repaired endpoints add, and leave what remains to the routed ECO round, which
+now repairs hold with 5 ps in hand and starts a round only below 0.5 ps:
+
+====================  ==========  ===========  ==================================================
+class                 tree stage  global route  how the margin is given
+====================  ==========  ===========  ==================================================
+scan shift Q to SI         5            6       the repair's own margin (base)
+functional D               9           10       a delay cell at each D pin still short of it
+macro pin                 13           14       hold uncertainty raised on the macros' clock pins
+D from an input port       8            7       uncertainty raised on the capturing registers
+SI from scan_in            8            7       as D from an input port
+====================  ==========  ===========  ==================================================
+
+The scan shift margin lies under the 9 to 10 ps that the kept endpoints call for. Four in five hold cells served
+that class, and at 9 ps the tree stage would have kept most of the cells that served the margin alone, so the
+first trial took 5 and 6 ps and measured what the routed layout then needs (*Back-end recovery trial*). The
+margins stand in ``flow/settings.tcl``.

@@ -11,7 +11,11 @@
 
 source flow/platform.tcl
 
-set hold_margin 15.0
+# The tree stage's margins by class, as flow/settings.tcl gives them to the repair
+set class_margins [dict create \
+    "scan shift Q to SI" $cts_hold_margins(base) "functional D" $cts_hold_margins(functional) \
+    "macro pin" $cts_hold_margins(macro) "macro pin from an input port" $cts_hold_margins(macro) \
+    "D from an input port" $cts_hold_margins(input) "scan input from scan_in" $cts_hold_margins(input)]
 set skew_sample 5
 set fanout_limit 400
 
@@ -535,6 +539,7 @@ dict for {endpoint class} $endpoint_info {
         bump $class "gated capture, free launch"
         bump $class "cells gated capture, free launch" [dict get $owned $endpoint]
     }
+    set hold_margin [expr {[dict exists $class_margins $class] ? [dict get $class_margins $class] : $cts_hold_margins(base)}]
     if {$bare + $skew >= $hold_margin} {
         bump $class "skew alone"
         bump $class "cells skew alone" [dict get $owned $endpoint]
