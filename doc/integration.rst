@@ -106,19 +106,19 @@ by ``make macro-views``, so that each macro draws the assumed 1.2 mW. Its timing
 view as it is, the macros alone would draw 135 mW.
 
 =======================================  ===========================================
-Figure                                   ``7_eco`` of the release build
+Figure                                   ``7_eco`` of release 1.0.1's build
 =======================================  ===========================================
 total power, typical corner, workload    52.1 mW
 of which the 24 macros                   28.8 mW
 clock network                            7.7 mW
 leakage                                  0.33 mW
-worst static drop, VDD                   1.42% (9.9 mV), at a clock buffer mid-block
+worst static drop, VDD                   1.44% (10.1 mV)
 worst static drop, VSS                   1.06% (7.4 mV)
 =======================================  ===========================================
 
-The figures are those of sign-off's ``power`` and ``ir`` checks in the record run of the release build at commit
-``ecd566f``. The drop is the block's own, measured from its M9 feed points, and the chip's grid and bumps come on
-top of it.
+The figures are those of sign-off's ``power`` and ``ir`` checks in the run of release 1.0.1's build (``make
+signoff`` from a clean checkout of commit ``f420cbd``). The drop is the block's own, measured from its M9 feed
+points, and the chip's grid and bumps come on top of it.
 
 Scan
 ----
