@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 
 # Clock gates
-# At the kit's smallest gate, 30 gate nets broke the tree's slew estimate and took a buffer beside the gate, a
+# At the kit's smallest gate, 29 gate nets broke the tree's slew estimate and took a buffer beside the gate, a
 # level more under each. Every gate is therefore built at ICGx4 ahead of the tree: on release 1.0.1's placement no
 # gate net then went over, and the registers' mean arrival came 12 ps earlier.
 set clock_gate ICGx4_ASAP7_75t_L

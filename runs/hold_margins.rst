@@ -267,15 +267,15 @@ edit and most of that tail should go. We therefore take the tail that the kept e
 column) rather than the one that the repaired endpoints add, and leave what remains to the routed ECO round, which
 now repairs hold with 5 ps in hand and starts a round only below 0.5 ps:
 
-====================  ==========  ===========  ==================================================
+====================  ==========  ============  ==================================================
 class                 tree stage  global route  how the margin is given
-====================  ==========  ===========  ==================================================
-scan shift Q to SI         5            6       the repair's own margin (base)
-functional D               9           10       a delay cell at each D pin still short of it
-macro pin                 13           14       hold uncertainty raised on the macros' clock pins
-D from an input port       8            7       uncertainty raised on the capturing registers
-SI from scan_in            8            7       as D from an input port
-====================  ==========  ===========  ==================================================
+====================  ==========  ============  ==================================================
+scan shift Q to SI    5           6             the repair's own margin (base)
+functional D          9           10            a delay cell at each D pin still short of it
+macro pin             13          14            hold uncertainty raised on the macros' clock pins
+D from an input port  8           7             uncertainty raised on the capturing registers
+SI from scan_in       8           7             as D from an input port
+====================  ==========  ============  ==================================================
 
 The scan shift margin lies under the 9 to 10 ps that the kept endpoints call for. Four in five hold cells served
 that class, and at 9 ps the tree stage would have kept most of the cells that served the margin alone, so the

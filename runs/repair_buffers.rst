@@ -165,16 +165,20 @@ by x1 cells, so a stronger driver could replace some of the chains. That was not
 
 The 313 setup repair buffers serve timing and are not judged here.
 
-================================================  =======  =====
+================================================  =======  ========
 count                                             before   after
-================================================  =======  =====
-repair buffers in the final layout                 15,780
-load_slew and wire buffers on margin-only nets      1,508
-load_slew and wire buffers on nets within limits      674
-tree stage buffers on margin-only nets              1,349
-global-route stage buffers on nets within limits      418
-power of the repair buffers, typical (mW)            3.05
-================================================  =======  =====
+================================================  =======  ========
+repair buffers in the final layout                 15,780  14,990 *
+buffers made by the tree stage's repair_design      1,477  443
+buffers made by global route's repair_design          475  437
+buffers made by the first ECO round's repair           67  371
+power of the repair buffers, typical (mW)            3.05  not read
+================================================  =======  ========
+
+The after column comes from trial 1 of *Back-end recovery trial*, with 5 % margins at the tree stage and at
+global route; the count marked * is that of its second ECO round's layout. The ECO round repairs on the extraction
+what the smaller margins leave, so the saving is some 790 buffers rather than the 1,800 that the margins alone
+serve.
 
 Runs
 ----
