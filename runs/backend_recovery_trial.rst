@@ -88,6 +88,7 @@ first ECO round: repaired, setup / hold ps     10.1 / 10.0     10.6 / 5.0
 first ECO round: routed, setup / hold ps       -3.5 / -7.1     1.0 / -2.3
 second ECO round: cells changed                1,157           206
 second ECO round: routed, setup / hold ps      (met)           -2.1 / 4.9
+third ECO round: routed, setup / hold ps       (not run)       -11.1 / 0.4
 cells after the second ECO round               (not read)      172,096
 hold buffers and delay cells, final layout     23,851          8,078 *
 repair buffers, final layout                   15,780          14,990 *
@@ -105,8 +106,13 @@ round. None of these three was run through routing.
 
 The second round changed 206 cells and routed to -2.1 ps of setup on one endpoint, a D pin at the end of the core
 reset's fan-out, which runs through 22 repair buffers from ``core_reset_sync.second_stage`` and lost 17 ps to the
-rerouting of its long wires, so a third round started. This record was written while that round ran; its outcome
-is not part of it.
+rerouting of its long wires, so a third round started. That round changed 30 cells and routed to -11.1 ps of
+setup, again from ``core_reset_sync.second_stage`` (to ``g_bank[7].queue_bank.staging.entry_young[0]``), and to
++0.4 ps of fast hold, so the fourth and last round started. The rounds do not converge on the core reset's
+fan-out: each repair of that tree of repair buffers changes long wires whose new routes come out slower than their
+estimates. This record was written while the fourth round ran; its outcome is not part of it. The reset fan-out
+needs its own treatment before the release run, for example a setup margin at global route on the synchronizer's
+fan-out or a reset tree built at the tree stage, and none was tried.
 
 Run times
 ---------

@@ -64,6 +64,8 @@ These items were open at release 1.0.1. `runs/release_open.rst` gives each with 
 - In the first trial the first ECO round still made 16 tree drivers stronger and split 2 tree nets, and lost
   9.6 ps of setup and 7.3 ps of hold in its routing, so a second round followed. The head mends the tree only over
   57 ps and keeps 15 ps of setup in that round; this was not run.
+- In the same trial the ECO rounds did not converge on the core reset's fan-out: the second and third rounds
+  routed to -2.1 and -11.1 ps of setup on paths from `core_reset_sync.second_stage`. No fix was tried.
 - Scan stitching leaves the old constant net `scan_out[0]` in `3_2_stitch`. Placement removes it.
 - Three mutants survive the bench. Two are proved equivalent, and the third gives equal functional outputs only
   by a hand composition of two proofs, while a scan unload after a core reset still shows the changed word
