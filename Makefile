@@ -88,7 +88,7 @@ $(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl flow/scan_
 	$(OPENROAD) -log $(BUILD)/logs/3_2_stitch.log flow/scan_stitch.tcl
 
 place: $(BUILD)/3_3_place.odb
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/func.sdc
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/fanout_tree.tcl $(FLOW_COMMON) constraints/func.sdc
 	$(OPENROAD) -log $(BUILD)/logs/3_3_place.log flow/place.tcl
 
 # Sign-off views of the memory macros: the kit's timing with no power of their own, since sign-off adds the

@@ -12,6 +12,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
+# Nets of more than 64 loads get a buffer tree of at most 24 loads a net from their loads' places, so that
+# repair_design does not string their loads on chains of repair buffers (flow/fanout_tree.tcl)
+source flow/fanout_tree.tcl
+build_fanout_trees 64 24 BUFx4f_ASAP7_75t_L
+
 # Ports get their own buffers, then slew, capacitance and fanout are repaired
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
