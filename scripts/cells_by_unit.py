@@ -23,7 +23,7 @@ UNIT_DEPTH = 2
 ADDED_CLASSES = [
     ("port", re.compile(r"(input|output)\d+")),
     ("hold", re.compile(r"(hold|hold_pin_)\d*")),
-    ("repair", re.compile(r"(rebuffer|split|wire|max_cap|max_length|load_slew|clone)\d*")),
+    ("repair", re.compile(r"(rebuffer|split|wire|max_cap|max_length|load_slew|clone|fanout)\d*|fanout_tree_\d+_\d+_\d+")),
     ("clock", re.compile(r"(clkbuf_|clknet_|delaybuf_|clkload\d).*")),
     ("scan_out", re.compile(r"scan_out_buffer_\d+")),
 ]

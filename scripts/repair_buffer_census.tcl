@@ -13,7 +13,8 @@ set cap_margin_pct 15.0
 set hop_fanout 3
 set control_fanout 32
 set bus_width 16
-set repair_pattern {^(load_slew|wire|rebuffer|split)[0-9]+$}
+# The resizer's names, and the buffer trees that placement builds on nets of high fanout (flow/fanout_tree.tcl)
+set repair_pattern {^(load_slew|wire|rebuffer|split|fanout|fanout_tree)(?:[0-9]+|_[0-9]+_[0-9]+_[0-9]+)$}
 
 proc census_error {message} {
     puts "repair_buffer_census: FAIL $message"

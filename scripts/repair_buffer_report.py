@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["3_3_place", "4_cts", "5_1_grt", "7_1_eco", "7_2_eco", "7_eco"]
-KINDS = ["load_slew", "wire", "rebuffer", "split"]
+KINDS = ["load_slew", "wire", "rebuffer", "split", "fanout", "fanout_tree"]
 VERDICTS = ["over a limit", "margin only", "within limits"]
 LOG_LINES = {
     "RSZ-0034": ("slew", r"Found (\d+) slew violations"),
