@@ -125,12 +125,14 @@ foreach inst [$block getInsts] {
 
 
 # Clock tree drivers
-# A clock gate or a macro's clock buffer whose own output is over the limit is too weak for its net. A stronger
-# cell of the same kind fixes that without a new net, so the extracted wires stay valid for the repair below.
+# A clock gate, a macro's clock buffer or a tree buffer sized down at the tree stage whose own output is over the
+# limit is too weak for its net. A stronger cell of the same kind fixes that without a new net, so the extracted
+# wires stay valid for the repair below.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set stronger {
     ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
     ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 }
 if {$clock_drive_limit > 0} {
     set resized {}
