@@ -12,10 +12,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
-# Nets of more than 64 loads get a buffer tree of at most 24 loads a net from their loads' places, so that
-# repair_design does not string their loads on chains of repair buffers (flow/fanout_tree.tcl)
+# Nets of more than 200 loads, the core reset among them, get a buffer tree of at most 24 loads a net from their
+# loads' places, so that repair_design does not string their loads on chains of repair buffers
+# (flow/fanout_tree.tcl). The limit leaves out the queue banks' select nets of 140 to 200 loads: their loads are
+# the same mux cells, so their trees' leaves came to the same places, up to 88 buffers and 1,934 load pins in
+# 100 um2, and the ECO rounds' reroutes in that region took detours of two to three times their length.
 source flow/fanout_tree.tcl
-build_fanout_trees 64 24 BUFx4f_ASAP7_75t_L
+build_fanout_trees 200 24 BUFx4f_ASAP7_75t_L
 
 # Ports get their own buffers, then slew, capacitance and fanout are repaired
 buffer_ports -inputs -outputs
