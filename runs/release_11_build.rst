@@ -64,8 +64,9 @@ The first round repaired to +15.2 ps of setup, and its routing, which stopped on
 access point (DRT-1231, ``g_bank[4].queue_bank.staging.entry_local[19]``) and routed on the retry, came out at
 -22.6 ps of setup, -11.3 and -27.7 ps of hold, 66 slew misses, 2 capacitance misses and a gated tree net at
 149.6 ps. The second round made two tree drivers stronger and met setup and hold after routing, but 60 slew misses
-and one capacitance miss stayed, on data nets with slews of 322 to 791 ps against the kit's 320 ps. The third round
-was repairing them when this record was written.
+and one capacitance miss stayed, on data nets with slews of 322 to 791 ps against the kit's 320 ps. The third round's
+repair changed 43 cells and still read 60 slew misses and one capacitance miss after it: the repair judges a
+changed net on its placement estimate, on which these nets are short, so it does not see their routed detours.
 
 The misses sit in one region of queue bank 4, around 60 to 110 um east and 70 to 105 um north, on nets the round
 had changed, many of them inputs of the fanout trees' buffers. Their new routes are detours. One of them::
@@ -75,8 +76,14 @@ had changed, many of them inputs of the fanout trees' buffers. Their new routes 
     guide of the round's incremental global route spans 147 um; a full global route of the repaired layout, 120 um
 
 A full global route of the repaired layout detours as well, so the cause looks like congestion in that region
-rather than the incremental router alone. The region holds many of the trees' buffers, but whether the trees
-cause the congestion was not traced, and no fix was tried.
+rather than the incremental router alone. The cell area there is no higher than in release 1.0.1's build, but the
+region holds stacks of the trees' leaf buffers. The queue banks' select nets of 140 to 200 loads drive the same
+mux cells, so their trees grouped the same loads and put their leaves on the same spots: one 10 um square held 88
+leaf buffers of 88 different trees, driving 1,934 load pins, and another 73. The head (``a0a04e3``) builds trees
+only on nets of more than 200 loads, 12 nets with 264 buffers, which leaves those select nets to
+``repair_design`` as in release 1.0.1. On the build's stitched netlist (4 threads) the core reset still reaches
+its tree leaves in 319 ps with +41 ps of slack, and placed timing is -8.5 ps worst and -48.4 ps total with 13,912
+buffers. Whether this removes the detours was not run.
 
 Clock tree of the build
 -----------------------
