@@ -65,8 +65,8 @@ access point (DRT-1231, ``g_bank[4].queue_bank.staging.entry_local[19]``) and ro
 -22.6 ps of setup, -11.3 and -27.7 ps of hold, 66 slew misses, 2 capacitance misses and a gated tree net at
 149.6 ps. The second round made two tree drivers stronger and met setup and hold after routing, but 60 slew misses
 and one capacitance miss stayed, on data nets with slews of 322 to 791 ps against the kit's 320 ps. The third round's
-repair changed 43 cells and still read 60 slew misses and one capacitance miss after it: the repair judges a
-changed net on its placement estimate, on which these nets are short, so it does not see their routed detours.
+repair changed 43 cells and still read 60 slew misses and one capacitance miss after it. Why ``repair_design`` leaves these
+routed detours alone was not read.
 
 The misses sit in one region of queue bank 4, around 60 to 110 um east and 70 to 105 um north, on nets the round
 had changed, many of them inputs of the fanout trees' buffers. Their new routes are detours. One of them::
