@@ -16,11 +16,12 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 ## Status
 
 Release 1.0.1 (commit `df63287`) is the latest release and is signed off, with SIGNOFF PASS and the release bars
-on one `make signoff` of `f420cbd`. The head carries the back end meant for release 1.1 (commit `819fcc8`): a
-shallower clock tree built to its slew limit at the tree stage, macros clocked early, hold margins by endpoint
-class with the kit's delay cells, and smaller repair margins. Two trials from release 1.0.1's placement ran it
-through global route, one of them through the ECO rounds, and neither ran sign-off
-(`runs/backend_recovery_trial.rst`). The release history is in `runs/release_history.rst`.
+on one `make signoff` of `f420cbd`. The head carries the back end meant for release 1.1. Its first whole build,
+one `make signoff` of `acba527`, reached 327.6 ps of `core_clk` insertion and 5,819 hold cells at the tree stage,
+but its first ECO round's reroutes detoured in one region of queue bank 4 and left 60 slew misses that later
+rounds did not mend (`runs/release_11_build.rst`). The head since limits the placement's fanout trees to nets of
+more than 200 loads and sizes the tree's leaf and gated buffers for power; neither change has been routed. The
+release history is in `runs/release_history.rst`.
 
 ## Targets
 
@@ -58,14 +59,14 @@ These items were open at release 1.0.1. `runs/release_open.rst` gives each with 
   is an estimate (`scripts/bank_read_slack.tcl`).
 - Port registers of `core_clk` lie up to 34.5 ps from the mean arrival at the slow corner, within 62.5 ps
   (`scripts/port_clocks.tcl`).
-- Release 1.1's targets (hold cells, insertion delay, power, tree built to its limit, 5 hours) are not yet shown
-  by a `make signoff` of the head. Power was not measured in the trials, and the tree stage's estimate puts the
-  insertion near its 340 ps target (`runs/backend_recovery_trial.rst`).
-- In the first trial the first ECO round still made 16 tree drivers stronger and split 2 tree nets, and lost
-  9.6 ps of setup and 7.3 ps of hold in its routing, so a second round followed. The head mends the tree only over
-  57 ps and keeps 15 ps of setup in that round; this was not run.
-- In the same trial the ECO rounds did not converge on the core reset's fan-out: the second and third rounds
-  routed to -2.1 and -11.1 ps of setup on paths from `core_reset_sync.second_stage`. No fix was tried.
+- Release 1.1's targets are not yet shown by a `make signoff` of the head. In the build of `acba527` the first
+  ECO round's reroutes in queue bank 4 took detours of two to three times their length, beside stacked leaves of
+  the placement's fanout trees, and left 60 slew misses. The head builds those trees only over 200 loads; this
+  was not routed (`runs/release_11_build.rst`).
+- In the same build two port registers lay 48.7 and 45.3 ps before the `core_clk` mean at the slow corner
+  (`header_address[12]`, `config_out_data[2]`), against 34.5 ps at release 1.0.1; the tree stage moved none.
+- Power was not yet read by sign-off on a new layout. OpenSTA reads the head's tree at 11.7 mW against 14.8 mW in
+  the build of `acba527` at the tree stage (typical corner, every clock toggling).
 - Scan stitching leaves the old constant net `scan_out[0]` in `3_2_stitch`. Placement removes it.
 - Three mutants survive the bench. Two are proved equivalent, and the third gives equal functional outputs only
   by a hand composition of two proofs, while a scan unload after a core reset still shows the changed word
