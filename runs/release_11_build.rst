@@ -124,3 +124,27 @@ BUFx12f that keeps its loads under 40 ps. The sizing adds 244 to 584 hold cells 
 was not read. The last row went on through global route with +5.1 ps of
 setup and +12.2 / +6.0 ps of hold, and it is on the head (``7531fbe``), with the ECO rounds free to make those
 buffers stronger again.
+
+Power at sign-off
+-----------------
+
+Sign-off's ``power`` check passed on the build's final layout (``7_eco``), and ``scripts/clock_power.py`` split
+its per-instance table. The block's own logic and clock drew 22.87 mW against 23.32 mW at release 1.0.1, so with
+the 24 macros at 28.8 mW the total is about 51.7 mW against the 50.0 mW target.
+
+======================  ==============  ====================
+group                   release 1.0.1   build of ``acba527``
+======================  ==============  ====================
+clock network           7.69 mW         7.74 mW
+registers               7.75 mW         7.81 mW
+hold cells              0.51 mW         0.13 mW
+repair buffers          3.05 mW         1.66 mW
+other logic             4.30 mW         5.52 mW
+block, without macros   23.32 mW        22.87 mW
+======================  ==============  ====================
+
+The script counts the fanout trees' 3,194 buffers (1.10 mW) under other logic. The clock network did not fall:
+its BUFx12f drew 3.29 mW inside the cells and 3.66 mW in their nets, as at release 1.0.1. The head's sizing of the
+leaf and gated buffers took the tree's internal power 38% lower and its net power 6% lower in OpenSTA at the tree
+stage; applied to these figures that would be about 1.5 mW, which leaves the total near 50.1 mW. That estimate
+was not run through sign-off.
