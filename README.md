@@ -65,8 +65,9 @@ These items were open at release 1.0.1. `runs/release_open.rst` gives each with 
   was not routed (`runs/release_11_build.rst`).
 - In the same build two port registers lay 48.7 and 45.3 ps before the `core_clk` mean at the slow corner
   (`header_address[12]`, `config_out_data[2]`), against 34.5 ps at release 1.0.1; the tree stage moved none.
-- Power was not yet read by sign-off on a new layout. OpenSTA reads the head's tree at 11.7 mW against 14.8 mW in
-  the build of `acba527` at the tree stage (typical corner, every clock toggling).
+- Power: sign-off's power check on the build of `acba527` read the block without macros at 22.87 mW (23.32 at
+  release 1.0.1), about 51.7 mW in all against 50.0; its clock network stayed at 7.74 mW. The head's sizing of
+  the tree's leaf and gated buffers is estimated at about 1.5 mW less, which was not run through sign-off.
 - Scan stitching leaves the old constant net `scan_out[0]` in `3_2_stitch`. Placement removes it.
 - Three mutants survive the bench. Two are proved equivalent, and the third gives equal functional outputs only
   by a hand composition of two proofs, while a scan unload after a core reset still shows the changed word
