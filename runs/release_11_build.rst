@@ -148,3 +148,27 @@ its BUFx12f drew 3.29 mW inside the cells and 3.66 mW in their nets, as at relea
 leaf and gated buffers took the tree's internal power 38% lower and its net power 6% lower in OpenSTA at the tree
 stage; applied to these figures that would be about 1.5 mW, which leaves the total near 50.1 mW. That estimate
 was not run through sign-off.
+
+The head through global route
+-----------------------------
+
+The head (``fff5901``) ran from synthesis through global route in a clean checkout on 4 threads a stage, both its
+changes together: fanout trees only over 200 loads (12 nets, 264 buffers) and the sized leaf and gated buffers.
+
+=====================================  ====================  ==================
+figure                                 build of ``acba527``  head, 4 threads
+=====================================  ====================  ==================
+placed timing, worst / total ps        -3.7 / -16.3          -8.5 / -48.4
+registers' mean after gate moves, ps   321.7                 326.7
+cells after the tree stage             165,223               168,181
+hold cells after the tree stage        5,819                 6,123
+setup / fast hold, tree stage, ps      -1.6 / +5.0           +9.7 / +5.0
+cells after global route               167,003               169,722
+hold cells after global route          6,949                 7,131
+setup / fast hold, global route, ps    +5.0 / +6.1           +4.7 / +6.0
+clock group, OpenSTA at global route   14.8 mW               11.7 mW
+=====================================  ====================  ==================
+
+The clock group is OpenSTA's at the typical corner on the global-route database, every clock toggling and an
+input activity of 0.1. Its combinational group rose by 0.9% at the same time, from the repair buffers that the
+select nets take again. Detailed routing and the ECO rounds of the head were not run.
