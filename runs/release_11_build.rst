@@ -40,19 +40,19 @@ The trees cover 596 nets with 3,195 buffers. The build's placement gave the same
 Stages
 ------
 
-=====================================  ==============  ============================  ==================
-stage                                  cells           setup / fast hold, ps         finished (UTC)
-=====================================  ==============  ============================  ==================
-placement                              166,780         -3.7 (ideal clocks)           10:55
-tree stage                             165,223         -1.6 / +5.0                   11:22
-global route                           167,003         +5.0 / +6.1                   11:44
-detailed route, 0 violations           167,003                                       12:41
-finish (extracted)                     167,003         -18.1 / +0.2 (slow hold -6.2) 12:51
-ECO 1 repair                           167,673         +15.2 / +5.0                  13:10
-ECO 1 route (retry after DRT-1231)     167,673         -22.6 / -27.7                 14:06
-ECO 2 repair                           167,907         +16.3 / +5.0                  14:17
-ECO 2 route                            167,907         +15.1 / +4.6                  14:40
-=====================================  ==============  ============================  ==================
+=====================================  ==============  ==============================  ==================
+stage                                  cells           setup / fast hold, ps           finished (UTC)
+=====================================  ==============  ==============================  ==================
+placement                              166,780         -3.7 (ideal clocks)             10:55
+tree stage                             165,223         -1.6 / +5.0                     11:22
+global route                           167,003         +5.0 / +6.1                     11:44
+detailed route, 0 violations           167,003                                         12:41
+finish (extracted)                     167,003         -18.1 / +0.2 (slow hold -6.2)   12:51
+ECO 1 repair                           167,673         +15.2 / +5.0                    13:10
+ECO 1 route (retry after DRT-1231)     167,673         -22.6 / -27.7                   14:06
+ECO 2 repair                           167,907         +16.3 / +5.0                    14:17
+ECO 2 route                            167,907         +15.1 / +4.6                    14:40
+=====================================  ==============  ==============================  ==================
 
 The tree stage placed 5,236 hold buffers and 583 delay cells (*Hold buffers of the tree stage*) against 17,946 hold
 cells in release 1.0.1's. The build started at 10:45.
@@ -124,6 +124,26 @@ BUFx12f that keeps its loads under 40 ps. The sizing adds 244 to 584 hold cells 
 was not read. The last row went on through global route with +5.1 ps of
 setup and +12.2 / +6.0 ps of hold, and it is on the head (``7531fbe``), with the ECO rounds free to make those
 buffers stronger again.
+
+Sign-off
+--------
+
+The build's sign-off, run whole by ``make signoff``, gave SIGNOFF FAIL. 27 checks passed, ``electrical`` failed on
+the routed detours (60 slew misses at the slow corner, worst ``wire18114/A`` at 786 ps against 320 ps, and one
+capacitance miss at ``_161812_/Y``, 48.1 fF against 46.1 fF, in both modes), and ``rebuilt`` failed because the
+committed views are still release 1.0.1's, as they are in any build before its views are committed.
+
+===================================  ==========================  ==========================
+figure (sign-off's ``report.json``)  release 1.0.1               build of ``acba527``
+===================================  ==========================  ==========================
+setup slack, slow / typical / fast   +14.0 / +184.2 / +268.2 ps  +14.4 / +198.4 / +284.3 ps
+hold slack, slow / fast              +18.9 / +8.1 ps             +7.1 / +5.0 ps
+worst clock slew                     54.0 ps                     54.6 ps
+port skew, ``core_clk``              34.5 ps                     48.3 ps
+static IR drop                       1.44%                       1.30%
+total power                          52.1 mW                     51.7 mW
+placed cells                         190,485                     169,753
+===================================  ==========================  ==========================
 
 Power at sign-off
 -----------------

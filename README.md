@@ -19,7 +19,8 @@ Release 1.0.1 (commit `df63287`) is the latest release and is signed off, with S
 on one `make signoff` of `f420cbd`. The head carries the back end meant for release 1.1. Its first whole build,
 one `make signoff` of `acba527`, reached 327.6 ps of `core_clk` insertion and 5,819 hold cells at the tree stage,
 but its first ECO round's reroutes detoured in one region of queue bank 4 and left 60 slew misses that later
-rounds did not mend (`runs/release_11_build.rst`). The head since limits the placement's fanout trees to nets of
+rounds did not mend, so its sign-off failed on `electrical` alone among the layout checks, with timing, clocks
+(54.6 ps worst tree slew), IR drop and power passing (`runs/release_11_build.rst`). The head since limits the placement's fanout trees to nets of
 more than 200 loads and sizes the tree's leaf and gated buffers for power; neither change has been routed. The
 release history is in `runs/release_history.rst`.
 
@@ -63,8 +64,9 @@ These items were open at release 1.0.1. `runs/release_open.rst` gives each with 
   ECO round's reroutes in queue bank 4 took detours of two to three times their length, beside stacked leaves of
   the placement's fanout trees, and left 60 slew misses. The head builds those trees only over 200 loads; this
   was not routed (`runs/release_11_build.rst`).
-- In the same build two port registers lay 48.7 and 45.3 ps before the `core_clk` mean at the slow corner
-  (`header_address[12]`, `config_out_data[2]`), against 34.5 ps at release 1.0.1; the tree stage moved none.
+- In the same build sign-off read the `core_clk` port skew at 48.3 ps (limit 62.5, target no worse than 34.5 at
+  release 1.0.1): two port registers lay 48.7 and 45.3 ps before the mean (`header_address[12]`,
+  `config_out_data[2]`), and the tree stage moved none.
 - Power: sign-off's power check on the build of `acba527` read the block without macros at 22.87 mW (23.32 at
   release 1.0.1), about 51.7 mW in all against 50.0; its clock network stayed at 7.74 mW. The head's sizing of
   the tree's leaf and gated buffers is estimated at about 1.5 mW less, which was not run through sign-off.
