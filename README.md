@@ -15,14 +15,14 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-Release 1.0.1 (commit `df63287`) is the latest release and is signed off, with SIGNOFF PASS and the release bars
-on one `make signoff` of `f420cbd`. The head carries the back end meant for release 1.1. Its first whole build,
-one `make signoff` of `acba527`, reached 327.6 ps of `core_clk` insertion and 5,819 hold cells at the tree stage,
-but its first ECO round's reroutes detoured in one region of queue bank 4 and left 60 slew misses that later
-rounds did not mend, so its sign-off failed on `electrical` alone among the layout checks, with timing, clocks
-(54.6 ps worst tree slew), IR drop and power passing (`runs/release_11_build.rst`). The head since limits the placement's fanout trees to nets of
-more than 200 loads and sizes the tree's leaf and gated buffers for power; neither change has been routed. The
-release history is in `runs/release_history.rst`.
+Release 1.0.1 (commit `df63287`) is the latest release and is signed off, with SIGNOFF PASS and the release bars on
+one `make signoff` of `f420cbd`. The head carries the back end meant for release 1.1. Its first whole build, one
+`make signoff` of `acba527`, reached 327.6 ps of `core_clk` insertion and 5,819 hold cells at the tree stage, but
+its first ECO round's reroutes detoured in one region of queue bank 4 and left 60 slew misses that later rounds did
+not mend, so its sign-off failed on `electrical` alone among the layout checks, with timing, clocks (54.6 ps worst
+tree slew), IR drop and power passing (`runs/release_11_build.rst`). The head since limits the placement's fanout
+trees to nets of more than 200 loads and sizes the tree's leaf and gated buffers for power; neither change has been
+routed. The release history is in `runs/release_history.rst`.
 
 ## Targets
 
