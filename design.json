@@ -3,6 +3,7 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/reset_crossing.sv",
     "rtl/clock_gate.sv",
     "rtl/queue_memory.sv",
     "rtl/histogram_memory.sv",

@@ -68,6 +68,9 @@ module occupancy_monitor #(
   // Resets and test enable
   logic core_reset;
   logic telemetry_reset;
+  // Each domain's reset as the other domain sees it: the telemetry pin through
+  // a synchronizer on core_clk, and the core side's hold flag of the snapshot
+  // FIFO through its synchronizer on telemetry_clk
   logic telemetry_in_reset;
   logic core_in_reset;
   logic test_enable;
@@ -84,16 +87,10 @@ module occupancy_monitor #(
     .reset      (telemetry_reset)
   );
 
-  reset_synchronizer telemetry_in_core_sync (
+  reset_crossing telemetry_in_core_sync (
     .clk        (core_clk),
     .reset_n_in (telemetry_rst_n),
     .reset      (telemetry_in_reset)
-  );
-
-  reset_synchronizer core_in_telemetry_sync (
-    .clk        (telemetry_clk),
-    .reset_n_in (core_rst_n),
-    .reset      (core_in_reset)
   );
 
   assign test_enable = scan_enable | test_mode;

@@ -2,9 +2,19 @@
 //
 // The entries are written on the core clock and read out on the telemetry
 // clock. Each side keeps a binary and a Gray pointer and sees the other side's
-// Gray pointer through a two-flop synchronizer. Either side in reset resets
-// both pointers, so a reset of either domain empties the FIFO, and the core
-// side reports no room while either side is held in reset.
+// Gray pointer through a two-flop synchronizer. A reset of either domain
+// empties the FIFO: each side resets its pointer and reports no room, or no
+// word, while either side is in reset.
+//
+// Each side takes the other domain's reset only from a synchronizer of its
+// own clock, on both edges, so all logic behind it sees it change at the same
+// edge. The core side takes the telemetry reset from telemetry_in_core_sync.
+// Each side raises a hold flag while its domain is in reset or sees the other
+// domain's reset, resets its pointer while the flag has been high for one edge,
+// and reports no room or no word while the flag or the other side's flag is
+// high. The flags cross through synchronizers, and each pointer moves at least
+// two periods of its clock after its flag rises and stays at zero while the
+// flag is high, so neither side uses a pointer while it jumps to zero.
 module snapshot_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 66
@@ -21,7 +31,7 @@ module snapshot_fifo #(
   // Read side
   input  logic                     telemetry_clk,
   input  logic                     telemetry_reset,
-  input  logic                     core_in_reset,
+  output logic                     core_in_reset,
   output logic                     read_valid,
   output logic [WIDTH-1:0]         read_data,
   input  logic                     read_pop
@@ -30,6 +40,9 @@ module snapshot_fifo #(
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
+  logic                    write_hold;
+  logic                    write_hold_late;
+  logic                    read_hold_seen;
   logic                    write_side_reset;
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_binary_next;
@@ -39,6 +52,8 @@ module snapshot_fifo #(
   logic [POINTER_BITS-1:0] write_used;
   logic                    write_accept;
 
+  logic                    read_hold;
+  logic                    read_hold_late;
   logic                    read_side_reset;
   logic [POINTER_BITS-1:0] read_binary;
   logic [POINTER_BITS-1:0] read_binary_next;
@@ -48,9 +63,23 @@ module snapshot_fifo #(
 
   logic [WIDTH-1:0]        entries [DEPTH];
 
-  // Write pointer
-  assign write_side_reset = core_reset | telemetry_in_reset;
+  // Write side reset
+  always_ff @(posedge core_clk) begin
+    write_hold <= core_reset | telemetry_in_reset;
+    write_hold_late <= write_hold;
+  end
 
+  synchronizer #(
+    .WIDTH (1)
+  ) read_hold_crossing (
+    .clk      (core_clk),
+    .data_in  (read_hold),
+    .data_out (read_hold_seen)
+  );
+
+  assign write_side_reset = core_reset | telemetry_in_reset | write_hold | write_hold_late | read_hold_seen;
+
+  // Write pointer
   always_comb begin
     read_binary_seen[POINTER_BITS-1] = read_gray_seen[POINTER_BITS-1];
     for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
@@ -64,7 +93,7 @@ module snapshot_fifo #(
   assign write_binary_next = write_binary + POINTER_BITS'(1);
 
   always_ff @(posedge core_clk) begin
-    if (write_side_reset) begin
+    if (write_hold_late) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_accept) begin
@@ -103,9 +132,23 @@ module snapshot_fifo #(
     assign entries[entry] = entry_data;
   end
 
-  // Read pointer
-  assign read_side_reset = telemetry_reset | core_in_reset;
+  // Read side reset
+  synchronizer #(
+    .WIDTH (1)
+  ) write_hold_crossing (
+    .clk      (telemetry_clk),
+    .data_in  (write_hold),
+    .data_out (core_in_reset)
+  );
 
+  always_ff @(posedge telemetry_clk) begin
+    read_hold <= telemetry_reset | core_in_reset;
+    read_hold_late <= read_hold;
+  end
+
+  assign read_side_reset = telemetry_reset | core_in_reset | read_hold | read_hold_late;
+
+  // Read pointer
   synchronizer #(
     .WIDTH (POINTER_BITS)
   ) write_pointer_sync (
@@ -120,7 +163,7 @@ module snapshot_fifo #(
   assign read_binary_next = read_binary + POINTER_BITS'(1);
 
   always_ff @(posedge telemetry_clk) begin
-    if (read_side_reset) begin
+    if (read_hold_late) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_accept) begin

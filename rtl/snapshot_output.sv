@@ -21,7 +21,9 @@ module snapshot_output (
   assign load = fifo_valid & (~snapshot_valid | snapshot_ready);
   assign fifo_pop = load;
 
-  // A reset of either domain withdraws the word on the port
+  // A reset of either domain withdraws the word on the port. core_in_reset
+  // comes from a synchronizer on telemetry_clk, and the FIFO holds read_valid
+  // low while it is high, so no word is loaded as the flags are cleared.
   always_ff @(posedge telemetry_clk) begin
     if (telemetry_reset | core_in_reset) begin
       snapshot_valid <= 1'b0;

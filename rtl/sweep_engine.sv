@@ -5,7 +5,9 @@
 // read-clears the 512 histogram words in port and pair order. An operation is
 // only offered while the snapshot FIFO has room for its result and for every
 // result still in flight, so results never wait. A telemetry reset ends the
-// sweep, and results that return after that are dropped and counted.
+// sweep, and results that return after that are dropped and counted. The
+// telemetry reset comes from a synchronizer on core_clk, so every register
+// here sees it change at the same edge.
 module sweep_engine #(
   parameter int BANKS = 16,
   parameter int FIFO_DEPTH = 16
@@ -126,15 +128,15 @@ module sweep_engine #(
   assign start_accept = start_request & ~sweep_busy & init_done & ~telemetry_in_reset;
   assign sweep_busy = (state != IDLE) | dropping;
 
+  // The refusal reaches STATUS at the same edge as an accepted start reaches
+  // sweep_busy and SWEEP_SEQUENCE, so a read right behind the start sees it
+  assign sweep_refused_pulse = start_request & ~start_accept;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      sweep_refused_pulse <= 1'b0;
       sweep_sequence <= '0;
-    end else begin
-      sweep_refused_pulse <= start_request & ~start_accept;
-      if (start_accept) begin
-        sweep_sequence <= sweep_sequence + 16'd1;
-      end
+    end else if (start_accept) begin
+      sweep_sequence <= sweep_sequence + 16'd1;
     end
   end
 
@@ -279,9 +281,10 @@ module sweep_engine #(
   assign fifo_write_valid = out_valid;
   assign fifo_write_data = {out_first, out_last, out_data};
 
-  // Dropped results, a result in the output register is lost when the FIFO
-  // goes into reset under it
-  assign dropped_now = {1'b0, result_arrive & discard} + {1'b0, out_valid & ~out_first & telemetry_in_reset};
+  // Dropped results. A result in the output register is lost when the FIFO
+  // has no room for it, which happens only while a reset holds the FIFO,
+  // because every result in flight has room reserved.
+  assign dropped_now = {1'b0, result_arrive & discard} + {1'b0, out_valid & ~out_first & (fifo_write_room == '0)};
   assign dropped_sum = {1'b0, dropped_results} + 17'(dropped_now);
 
   always_ff @(posedge core_clk) begin

@@ -56,13 +56,18 @@ reason = "the RTL ties scan_in off and drives scan_out low; the flow swaps in sc
 scheme = "reset"
 from = ["core_rst_n", "telemetry_rst_n"]
 modes = ["func"]
-reason = "each reset pin asserts asynchronously and is released through a two-stage reset synchronizer in each domain"
+reason = "each reset pin asserts its own domain's two-stage reset synchronizer asynchronously and is released through it; the telemetry pin also enters the core domain through the two-stage synchronizer telemetry_in_core_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "telemetry_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers are not scanned, so shifting leaves the reset paths as in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["snapshot_buffer.write_hold", "snapshot_buffer.read_hold"]
+reason = "hold flags of the two sides of the snapshot FIFO, each through a two-flop synchronizer into the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
