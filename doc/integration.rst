@@ -20,8 +20,10 @@ Port                          Side   ``func``   ``shift``  Setup / hold   Notes
 
 Setup and hold are the clock uncertainties that sign-off uses. Each reset must be held low for at least 10 ns with both clocks running, which is 8 core cycles and 4 telemetry cycles. The two resets can be
 asserted alone, together or overlapping, in any order. After ``core_rst_n`` rises the block spends 128 core
-cycles on its initialization pass and raises ``delta_ready`` when it ends. Ring traffic must not pass any node
-that is in core reset, because that node drops all words.
+cycles on its initialization pass. It sets ``init_done`` at the 130th core edge after the rise and raises
+``delta_ready`` at the 131st, each one edge later when the rise falls close to an edge. Ring traffic must not
+pass any node that is in core reset, because that node drops all words, and must not reach a node before the
+fourth core edge after its ``core_rst_n`` rises, because the node still drops the words at the first three.
 
 During scan shift both resets must be held high, because the reset synchronizers are not on a chain.
 

@@ -46,16 +46,20 @@ Lanes 0 to 3 carry enqueues and lanes 4 to 7 dequeues. A row transfers in a cycl
 high, and each lane whose ``delta_valid`` bit is high in that cycle carries one delta. The queue and length of a
 lane whose valid bit is low are ignored. A delta of length 0 is a delta like any other, so an enqueue of 0
 cells still counts in the histogram. ``delta_ready`` is low in core reset and during the 128-cycle
-initialization pass after it. It can also fall under load (staging full, or events arriving faster than one a
-cycle). No delta is lost.
+initialization pass after it. The block sets ``init_done`` at the 130th core edge after ``core_rst_n`` rises
+and raises ``delta_ready`` at the 131st, each one edge later when the rise falls close to an edge.
+``delta_ready`` can also fall under load (staging full, or events arriving faster than one a cycle). No delta
+is lost.
 
 Events
 ------
 
 An event is one cycle with ``event_valid`` high. The receiver must take an event in each cycle in which one is offered. Without
-contention the event of a row that transfers in cycle 0 is presented in cycle 8 at the latest. Events of one
-queue leave in the order of its updates, and an update that raises both events sends the high event first.
-``event_valid`` is low in core reset.
+contention the event of a row that transfers in cycle 0 is presented in cycle 8 at the latest, and the low
+event of an update that raises both follows in cycle 9. Events of one queue leave in the order of its updates,
+and an update that raises both events sends the high event first. ``event_valid`` is low in core reset, from
+the first core edge after ``core_rst_n`` falls (the second when the fall is close to an edge), and an event
+offered until then is valid.
 
 Snapshot stream
 ---------------
@@ -122,7 +126,8 @@ Configuration ring
 
 Each word with ``config_in_valid`` high leaves on ``config_out`` two cycles later, with its valid bit, unless
 this node consumes it. Words with the valid bit low do not count. Valid words come in pairs, a header followed
-by a data word, and after a core reset the first valid word is a header.
+by a data word, and after a core reset the first valid word is a header. The node still drops the words at
+the first three core edges after ``core_rst_n`` rises, so no word may reach it before the fourth.
 
 .. table:: Header word
 
@@ -191,7 +196,7 @@ Every other address is unmapped.
    Bit  Name                       Set when
    ===  =========================  ========================================================================
    0    ``init_done``              the initialization pass has ended (stays high until the next core reset)
-   1    ``sweep_busy``             a sweep runs
+   1    ``sweep_busy``             from an accepted start until the sweep's last result is in the snapshot FIFO, or until a reset ends the sweep
    2    ``record_busy``            a record operation is pending
    3    ``record_refused`` *       a ``RECORD_CONTROL`` write was refused
    4    ``depth_underflow`` *      an update's final depth fell below 0 and was floored
@@ -202,7 +207,8 @@ Every other address is unmapped.
    ===  =========================  ========================================================================
 
 A ``RECORD_CONTROL`` write is refused, with nothing done, before ``init_done``, while an operation is pending,
-or with op 0 or 3. An accepted operation is pending until its result is back. Read record loads
+or with op 0 or 3. An accepted operation is pending until its result is back. An accepted operation completes
+in the fifth cycle after the data word of its write. Read record loads
 ``RECORD_DATA_*``. Set profile writes the new profile and clears the above-high flag, and leaves depth, peak
 and ``RECORD_DATA_*`` as they were.
 
@@ -256,7 +262,7 @@ Where requests meet
      - The first update that reads the marks after the write takes effect uses the new value. Its place among
        updates in flight is free. High and low marks are separate writes, so one update can see a new high mark
        with the old low mark.
-   * - Sweep start while a sweep runs, or during initialization
+   * - Sweep start while a sweep runs, during initialization or while the telemetry side is in reset
      - Ignored, ``sweep_refused`` is set and ``SWEEP_SEQUENCE`` is unchanged.
    * - Start write and timer expiry in one cycle
      - One sweep starts. Whether ``sweep_refused`` is set is free.
@@ -301,7 +307,12 @@ Resets at the ports
      - ``snapshot_valid`` low, FIFO emptied
    * - registers
      - all return to their reset values, records and histograms zeroed by the pass
-     - kept, except that the sweep ends, ``sweep_busy`` falls and ``DROPPED_RESULTS`` counts the results lost
+     - kept, except that the sweep ends and ``sweep_busy`` falls. ``DROPPED_RESULTS`` counts the results that
+       have not reached the snapshot FIFO. The words in the FIFO are lost uncounted.
+
+The reset asserts asynchronously, but the output registers take it at a clock edge. ``event_valid``,
+``delta_ready`` and ``config_out_valid`` are low from the first core edge after ``core_rst_n`` falls (the second
+when the fall is close to an edge), and an event offered until then is valid.
 
 Software must not use the ring while any node on it is in reset, because a node in reset drops the words of all
 nodes.

@@ -229,7 +229,8 @@ Staging depth  Recirculation slots  Rows refused, fraction of cycles
 
 At 8 banks, the size the design is built at, each bank is offered one delta a cycle and the grant stage
 saturates. The same simulation with staging depth 6 and 8 slots, and a sweep taking one slot in 16 from each
-bank, gives 6.56 deltas a cycle against six required (``--banks 8 --sweep-share 0.0625``). The RTL measures 6.552 in the workload run of the testbench.
+bank, gives 6.56 deltas a cycle against six required (``--banks 8 --sweep-share 0.0625``). The RTL measures 6.552
+in the workload run of the testbench, with no sweep running.
 
 The event FIFO depth follows from the issue rule. An update issued in cycle ``t`` pushes its events at the end
 of ``t + 2``, so three updates are in flight at each issue, and at two events each they need six free entries.
@@ -278,17 +279,18 @@ returned before the first histogram operation is issued.
 
 An operation is issued only while the snapshot FIFO has room for its result and all results in flight. The
 stream moves one word a telemetry cycle, so a sweep of 2,561 words takes at least 6.4 us (5,122 core cycles).
-An interval of 20 (5,120 cycles) is shorter than that, so each expiry would find the previous sweep still
-running and only every second one would start. Intervals of 21 and above leave room when the receiver does not
-stall.
+A sweep counts as running until its last result is in the snapshot FIFO, so at an interval of 20 most expiries
+start a sweep right behind the previous one, and an expiry that finds a sweep still running is refused.
+Intervals of 21 and above leave room when the receiver does not stall.
 
 The 16-entry FIFO covers the loop from issue to the freed entry being seen again at the core side. That loop
 is about 13 core cycles (the three-cycle operation, the FIFO write, two synchronizer stages each way and the
 output register), in which the reader takes about seven words.
 
-A start while a sweep runs or during initialization is ignored and sets ``sweep_refused``. A reset of either
-domain empties the FIFO and ends the sweep in progress. Results then in flight are dropped and counted in
-``DROPPED_RESULTS``. The receiver knows a broken sweep because the next one begins with ``snapshot_first``.
+A start while a sweep runs, during initialization or while the telemetry side is in reset is ignored and sets
+``sweep_refused``. A reset of either domain empties the FIFO and ends the sweep in progress. A telemetry reset
+counts in ``DROPPED_RESULTS`` the results that have not reached the snapshot FIFO. The words in the FIFO are
+lost uncounted. The receiver knows a broken sweep because the next one begins with ``snapshot_first``.
 
 Configuration ring
 ------------------
@@ -312,13 +314,22 @@ Clock              ``func``  ``shift``  Setup uncertainty
 =================  ========  =========  =================
 
 Hold uncertainty is 10 ps on both clocks. The clocks are asynchronous. The only crossing is the snapshot FIFO
-(Gray pointers through two-stage ``synchronizer`` cells), and each reset is also carried into the other domain.
+(Gray pointers and hold flags through two-stage ``synchronizer`` cells), and each reset is also carried into the
+other domain.
 
 Both resets are active low with asynchronous assertion. Each domain releases its reset through a two-stage
 ``reset_synchronizer`` on DFFASRHQNx1 cells, which are not scanned. Every other flop has a synchronous reset or
-none, because the kit's scan flops have no asynchronous reset. Each domain also synchronizes the other
-domain's reset (asserted at once, released after two edges) to reset its side of the snapshot FIFO and, in the
-core, to end the sweep.
+none, because the kit's scan flops have no asynchronous reset.
+
+No logic takes the other domain's reset asynchronously, because its registers would take it on different
+sides of one edge. The core domain takes ``telemetry_rst_n`` as data through the two-stage
+``telemetry_in_core_sync`` on the same unscanned cells, so the reset reaches the sweep engine and the FIFO's
+write side two core edges after the pin falls or rises, three when the pin moves close to an edge. Each side
+of the snapshot FIFO raises a hold flag while its own domain is in reset or sees the other's reset, and the
+other side takes the flag through a two-stage ``synchronizer``. The telemetry side sees a core reset this way,
+two or three telemetry edges after the core side's flag rises. Each side resets its pointer two edges after
+its flag rises and reports no room, or no word, while either flag is high, so neither side reads a pointer
+while it jumps to zero.
 
 A core reset alone loses all core state. The initialization pass then writes zero records and zero histogram
 words in 128 cycles, ``delta_ready`` stays low, and record operations and sweep starts are refused until
@@ -329,10 +340,12 @@ A telemetry reset alone keeps the queue records, histograms and registers. The c
 while either side is in reset, ends the sweep and counts the dropped results. Delta traffic and events carry on.
 
 Each reset must be held low for at least 10 ns, with both clocks running. That is 8 core cycles and 4
-telemetry cycles. The slower domain needs two edges to move the reset through its synchronizer and one edge to
-clear the logic behind it, and one full telemetry cycle is added for the unknown phase between the clocks. The
-core domain gets the same two stages and one edge in 3 of its 8 cycles. Both resets together, or overlapping,
-are the union of the two cases.
+telemetry cycles. The other domain samples a reset as data, so the pulse must span one of its edges with room
+for the unknown phase between the clocks. The telemetry side is the slower one. It takes a core reset from the
+core side's hold flag, which is high at least as long as the pin is low, and needs one telemetry cycle and the
+setup of its first synchronizer stage. The 10 ns give it three or four edges inside the pulse and the core
+side seven or eight, so each side's hold flag is still high when its pointer is reset. Both resets together,
+or overlapping, are the union of the two cases.
 
 Clock gates are instantiated behind ``clock_gate`` on ICGx1_ASAP7_75t_L with the test enable driven by
 ``scan_enable | test_mode``. Full scan uses the mux-D scan flops in 24 chains of at most 1,000 flops each,
