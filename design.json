@@ -55,7 +55,9 @@
       "+test=ordering",
       "+test=merge_rules",
       "+test=hot_port",
-      "+test=parity"
+      "+test=parity",
+      "+test=reset_crossing",
+      "+test=ring_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -148,7 +148,7 @@ place. Its header leaves with bit 26 set and the status in ``[25:24]``, and its 
 register value. The other fields of the header are unchanged. Responses and requests for other nodes pass
 unchanged. Writes to read-only or unmapped addresses are consumed and do nothing.
 
-A read returns the register as it stands after all earlier words on the ring has taken effect. For example, a
+A read returns the register as it stands after all earlier words on the ring have taken effect. For example, a
 read of ``RECORD_DATA_LOW`` right behind a write of ``RECORD_CONTROL`` reports the operation as pending.
 
 .. table:: Response status

@@ -1093,6 +1093,150 @@ module occupancy_monitor_tb;
     telemetry_cycle_step();
   end
 
+  // Reset crossings
+
+  // Each domain may see the other domain's reset change only at its own rising edge. A change between edges
+  // reaches the registers behind it on different sides of the next edge, which a zero-delay simulation does not
+  // show, so the monitors report it and then make that split at the next edge themselves.
+  bit crossing_checks;
+  realtime core_rise_time;
+  realtime telemetry_rise_time;
+  realtime telemetry_in_reset_time;
+  realtime core_in_reset_time;
+  int crossing_splits;
+
+  // Words written into the snapshot FIFO, in order, from its own write port
+  bit [65:0] fifo_words[$];
+  longint unsigned results_arrived;
+  longint unsigned results_written;
+
+  always @(posedge dut.telemetry_in_reset or negedge dut.telemetry_in_reset) begin
+    telemetry_in_reset_time = $realtime;
+  end
+
+  always @(posedge dut.core_in_reset or negedge dut.core_in_reset) begin
+    core_in_reset_time = $realtime;
+  end
+
+  // The sweep engine's in_flight takes the edge as if the telemetry reset had not arrived, while out_valid and
+  // DROPPED_RESULTS discard the result that arrives at that edge
+  always @(posedge core_clk) begin
+    bit between_edges;
+    bit arriving;
+    logic [5:0] kept;
+    between_edges = crossing_checks && telemetry_in_reset_time > core_rise_time &&
+                    telemetry_in_reset_time < $realtime;
+    core_rise_time = $realtime;
+    if (crossing_checks) begin
+      if (dut.sweep.result_arrive === 1'b1) begin
+        results_arrived++;
+      end
+      if (dut.snapshot_buffer.write_accept === 1'b1) begin
+        fifo_words.push_back(dut.snapshot_buffer.write_data);
+        if (!dut.snapshot_buffer.write_data[65]) begin
+          results_written++;
+        end
+      end
+    end
+    if (between_edges) begin
+      report_error($sformatf("telemetry_in_reset changed to %b at %0.3f ns, between core edges",
+                             dut.telemetry_in_reset, telemetry_in_reset_time));
+      if (dut.telemetry_in_reset === 1'b1 && dut.core_reset === 1'b0) begin
+        arriving = dut.sweep.result_arrive;
+        kept = dut.sweep.reserve - 6'(dut.sweep.out_valid) - 6'(arriving & dut.sweep.dropping);
+        #0.001;
+        force dut.sweep.in_flight = 5'(kept);
+        release dut.sweep.in_flight;
+        crossing_splits++;
+        $display("split at the core edge of %0.3f ns: in_flight %0d as without the reset, result arriving %b",
+                 core_rise_time, kept, arriving);
+      end
+    end
+  end
+
+  function automatic void check_taken_word(bit [65:0] word);
+    int position;
+    position = -1;
+    foreach (fifo_words[i]) begin
+      if (fifo_words[i] == word) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      report_error($sformatf("snapshot word taken with first %b last %b data %016h is no FIFO word after the last one taken",
+                             word[65], word[64], word[63:0]));
+      return;
+    end
+    for (int i = 0; i <= position; i++) begin
+      void'(fifo_words.pop_front());
+    end
+  endfunction
+
+  // The flags of the snapshot output register take the edge as if the core reset had not arrived, while
+  // snapshot_data sees the FIFO held and keeps its word
+  always @(posedge telemetry_clk) begin
+    bit between_edges;
+    bit fifo_word;
+    bit held_valid;
+    bit held_first;
+    bit held_last;
+    between_edges = crossing_checks && core_in_reset_time > telemetry_rise_time && core_in_reset_time < $realtime;
+    telemetry_rise_time = $realtime;
+    if (crossing_checks && snapshot_valid === 1'b1 && snapshot_ready === 1'b1) begin
+      check_taken_word({snapshot_first, snapshot_last, snapshot_data});
+    end
+    if (between_edges) begin
+      report_error($sformatf("core_in_reset changed to %b at %0.3f ns, between telemetry edges", dut.core_in_reset,
+                             core_in_reset_time));
+      if (dut.core_in_reset === 1'b1) begin
+        held_valid = dut.snapshot_out.snapshot_valid;
+        held_first = dut.snapshot_out.snapshot_first;
+        held_last = dut.snapshot_out.snapshot_last;
+        fifo_word = (dut.snapshot_buffer.read_gray != dut.snapshot_buffer.write_gray_seen);
+        if (dut.telemetry_reset === 1'b1) begin
+          held_valid = 0;
+          held_first = 0;
+          held_last = 0;
+        end else if (fifo_word && (!held_valid || snapshot_ready === 1'b1)) begin
+          held_valid = 1;
+          held_first = dut.snapshot_buffer.read_data[65];
+          held_last = dut.snapshot_buffer.read_data[64];
+        end else if (snapshot_ready === 1'b1) begin
+          held_valid = 0;
+        end
+        #0.001;
+        force dut.snapshot_out.snapshot_valid = held_valid;
+        force dut.snapshot_out.snapshot_first = held_first;
+        force dut.snapshot_out.snapshot_last = held_last;
+        release dut.snapshot_out.snapshot_valid;
+        release dut.snapshot_out.snapshot_first;
+        release dut.snapshot_out.snapshot_last;
+        crossing_splits++;
+        $display("split at the telemetry edge of %0.3f ns: flags valid %b first %b last %b as without the reset",
+                 telemetry_rise_time, held_valid, held_first, held_last);
+      end
+    end
+  end
+
+  // Ring words of tagged requests by the cycle they were driven, to prove that two requests went back to back
+  bit trace_ring_pairs;
+  int ring_pairs_checked;
+  longint unsigned ring_header_cycles [int];
+  longint unsigned ring_data_cycles [int];
+
+  always @(posedge core_clk) begin
+    ring_word_t word;
+    word = ring_input_history[core_cycle % 8];
+    if (trace_ring_pairs && word.valid && word.tag >= 0) begin
+      if (word.is_data) begin
+        ring_data_cycles[word.tag] = core_cycle;
+      end else begin
+        ring_header_cycles[word.tag] = core_cycle;
+      end
+    end
+  end
+
   // Common steps of the tests
 
   task automatic wait_cycles(int count);
@@ -2601,6 +2745,361 @@ module occupancy_monitor_tb;
     final_check();
   endtask
 
+  // Reset crossings into running logic
+
+  // Returns lead ns ahead of a core edge at which a sweep result reaches the sweep engine
+  task automatic wait_before_result(realtime lead);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #0.001;
+      waited++;
+    end while (dut.sweep.result_arrive !== 1'b1 && waited < 500);
+    if (dut.sweep.result_arrive !== 1'b1) begin
+      report_error("no sweep result arriving to meet the reset");
+    end
+    if (core_period - lead - 0.001 > 0.0005) begin
+      #(core_period - lead - 0.001);
+    end
+  endtask
+
+  // Returns lead ns ahead of a telemetry edge at which the output register loads a FIFO word
+  task automatic wait_before_load(realtime lead);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge telemetry_clk);
+      #0.001;
+      waited++;
+    end while (dut.snapshot_buffer.read_valid !== 1'b1 && waited < 500);
+    if (dut.snapshot_buffer.read_valid !== 1'b1) begin
+      report_error("no snapshot word in the FIFO to meet the reset");
+    end
+    if (TELEMETRY_PERIOD - lead - 0.001 > 0.0005) begin
+      #(TELEMETRY_PERIOD - lead - 0.001);
+    end
+  endtask
+
+  task automatic recover_with_core_reset();
+    int tag;
+    ring_queue_request(1, ADDRESS_STATUS, random32(), tag, 1);
+    #(0.3);
+    core_reset_pulse(RESET_MINIMUM);
+    check_after_core_reset(tag);
+  endtask
+
+  // The next start is taken and its sweep arrives whole
+  task automatic next_sweep_whole(string what);
+    bit [31:0] sequence_before;
+    bit [31:0] data;
+    bit [1:0] status;
+    longint unsigned target;
+    ring_read(ADDRESS_SWEEP_SEQUENCE, sequence_before, status);
+    target = sweeps_completed + 1;
+    start_sweep(0);
+    ring_read(ADDRESS_SWEEP_SEQUENCE, data, status);
+    if (data != 32'(16'(sequence_before + 1))) begin
+      report_error($sformatf("start refused after %s: SWEEP_SEQUENCE %0d before the start and %0d after it", what,
+                             sequence_before, data));
+      recover_with_core_reset();
+      return;
+    end
+    wait_sweeps(target, 12000, $sformatf("sweep after %s", what));
+  endtask
+
+  // Telemetry reset alone, the pin falling lead ns ahead of a core edge at which a result arrives
+  task automatic telemetry_reset_crossing(realtime lead);
+    bit [31:0] data;
+    bit [1:0] status;
+    int reads;
+    string what;
+    what = $sformatf("a telemetry reset %0.3f ns ahead of a core edge", lead);
+    ring_write(ADDRESS_DROPPED_RESULTS, 32'h0);
+    results_arrived = 0;
+    results_written = 0;
+    start_sweep(0);
+    wait_words(40, 4000);
+    wait_before_result(lead);
+    telemetry_reset_pulse(RESET_MINIMUM);
+    wait_cycles(12);
+
+    reads = 0;
+    do begin
+      ring_read(ADDRESS_STATUS, data, status);
+      reads++;
+    end while (data[STATUS_SWEEP_BUSY] && reads < 10);
+    if (data[STATUS_SWEEP_BUSY] || !data[STATUS_INIT_DONE]) begin
+      report_error($sformatf("STATUS %08h after %0d reads following %s", data, reads, what));
+    end
+    ring_read(ADDRESS_DROPPED_RESULTS, data, status);
+    if (data != 32'(results_arrived - results_written)) begin
+      report_error($sformatf("DROPPED_RESULTS %0d after %s, %0d results arrived and %0d written", data, what,
+                             results_arrived, results_written));
+    end
+    next_sweep_whole(what);
+  endtask
+
+  // Core reset alone, the pin falling lead ns ahead of a telemetry edge at which a FIFO word is loaded
+  task automatic core_reset_crossing(realtime lead);
+    int tag;
+    start_sweep(0);
+    wait_words(40, 4000);
+    ring_queue_request(1, ADDRESS_STATUS, random32(), tag, 1);
+    wait_before_load(lead);
+    core_reset_pulse(RESET_MINIMUM);
+    check_after_core_reset(tag);
+    next_sweep_whole($sformatf("a core reset %0.3f ns ahead of a telemetry edge", lead));
+  endtask
+
+  // Both resets: the core pin lead ns ahead of a telemetry edge with a FIFO word and the telemetry pin
+  // stagger ns after it, or for a negative stagger the telemetry pin lead ns ahead of a core edge with a
+  // result and the core pin -stagger ns after it
+  task automatic both_resets_crossing(realtime lead, realtime stagger);
+    int tag;
+    start_sweep(0);
+    wait_words(40, 4000);
+    ring_queue_request(1, ADDRESS_STATUS, random32(), tag, 1);
+    if (stagger >= 0.0) begin
+      wait_before_load(lead);
+      fork
+        core_reset_pulse(RESET_MINIMUM);
+        begin
+          if (stagger > 0.0) begin
+            #(stagger);
+          end
+          telemetry_reset_pulse(RESET_MINIMUM);
+        end
+      join
+    end else begin
+      wait_before_result(lead);
+      fork
+        telemetry_reset_pulse(RESET_MINIMUM);
+        begin
+          #(-stagger);
+          core_reset_pulse(RESET_MINIMUM);
+        end
+      join
+    end
+    check_after_core_reset(tag);
+    next_sweep_whole($sformatf("both resets, lead %0.3f ns and stagger %0.3f ns", lead, stagger));
+  endtask
+
+  // Each reset alone and both together in mid-sweep, at phases across a cycle of the domain they cross into
+  task automatic test_reset_crossing();
+    realtime telemetry_leads [$];
+    realtime core_leads [$];
+    start_block();
+    ring_noise = 1;
+    set_marks(0, 3000, 500);
+    generator = GENERATE_LIGHT;
+    wait_cycles(400);
+    ready_mode = READY_ALWAYS;
+    crossing_checks = 1;
+
+    // 1 and 2 ps before the edge, 2 and 1 ps after the edge before it, and points between
+    telemetry_leads = '{0.001, 0.002, 0.1, 0.3125, 0.625, 0.9375, 1.15, core_period - 0.002, core_period - 0.001};
+    foreach (telemetry_leads[i]) begin
+      telemetry_reset_crossing(telemetry_leads[i]);
+    end
+
+    core_leads = '{0.001, 0.002, 0.625, 1.25, 1.875, TELEMETRY_PERIOD - 0.002, TELEMETRY_PERIOD - 0.001};
+    foreach (core_leads[i]) begin
+      core_reset_crossing(core_leads[i]);
+    end
+
+    both_resets_crossing(0.001, 0.0);
+    both_resets_crossing(1.3, 0.0);
+    both_resets_crossing(TELEMETRY_PERIOD - 0.001, 0.0);
+    both_resets_crossing(0.002, 3.1);
+    both_resets_crossing(0.001, -4.3);
+
+    $display("reset crossings split by the bench: %0d", crossing_splits);
+    final_check();
+  endtask
+
+  // Ring reads right behind a write
+
+  // The read header follows the write's data word in the very next cycle
+  task automatic write_then_read(bit [15:0] write_address, bit [31:0] write_value, bit [15:0] read_address,
+                                 output bit [31:0] data, output bit [1:0] status);
+    int write_tag;
+    int read_tag;
+    ring_queue_request(0, write_address, write_value, write_tag, 0);
+    ring_queue_request(1, read_address, random32(), read_tag, 0);
+    ring_wait_response(read_tag, data, status, $sformatf("a read of %04h behind a write of %04h", read_address,
+                                                         write_address));
+    if (!write_done.exists(write_tag)) begin
+      report_error($sformatf("write of %04h ahead of a read never consumed", write_address));
+    end else if (!ring_data_cycles.exists(write_tag) || !ring_header_cycles.exists(read_tag) ||
+                 ring_header_cycles[read_tag] != ring_data_cycles[write_tag] + 1) begin
+      report_error($sformatf("read of %04h not right behind the write of %04h on the ring", read_address,
+                             write_address));
+    end
+    ring_pairs_checked++;
+    write_done.delete(write_tag);
+    ring_header_cycles.delete(write_tag);
+    ring_data_cycles.delete(write_tag);
+    ring_header_cycles.delete(read_tag);
+    ring_data_cycles.delete(read_tag);
+  endtask
+
+  task automatic expect_behind_write(bit [15:0] write_address, bit [31:0] write_value, bit [15:0] read_address,
+                                     bit [31:0] expected, bit [31:0] mask, bit [1:0] expected_status, string what);
+    bit [31:0] data;
+    bit [1:0] status;
+    write_then_read(write_address, write_value, read_address, data, status);
+    if (status != expected_status) begin
+      report_error($sformatf("%s: read of %04h right behind a write of %08h to %04h gave status %0d, expected %0d",
+                             what, read_address, write_value, write_address, status, expected_status));
+    end else if ((data & mask) != (expected & mask)) begin
+      report_error($sformatf("%s: read of %04h right behind a write of %08h to %04h gave %08h, expected %08h under mask %08h",
+                             what, read_address, write_value, write_address, data, expected, mask));
+    end
+  endtask
+
+  task automatic test_ring_order();
+    bit [31:0] data;
+    bit [1:0] status;
+    int tag;
+    int unsigned q;
+    int unsigned tries;
+    longint unsigned target;
+    row_t row;
+    start_block();
+    trace_ring_pairs = 1;
+    ready_mode = READY_ALWAYS;
+
+    // Accepted starts, then the sequence and sweep_busy
+    target = sweeps_completed + 1;
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h1, ADDRESS_SWEEP_SEQUENCE, 32'h1, 32'hFFFF_FFFF, 2'd0,
+                        "accepted start");
+    sweep_active = 1;
+    wait_sweeps(target, 12000, "first sweep");
+    target = sweeps_completed + 1;
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h1, ADDRESS_STATUS, 32'h3, 32'hFFFF_FFFF, 2'd0, "accepted start");
+    sweep_active = 1;
+
+    // Refused start in mid-sweep, then STATUS, the sequence, and the clear
+    wait_cycles(200);
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h1, ADDRESS_STATUS, 32'h103, 32'hFFFF_FFFF, 2'd0,
+                        "refused start in mid-sweep");
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h1, ADDRESS_SWEEP_SEQUENCE, 32'h2, 32'hFFFF_FFFF, 2'd0,
+                        "refused start in mid-sweep");
+    expect_behind_write(ADDRESS_STATUS, 32'h0000_01F8, ADDRESS_STATUS, 32'h3, 32'hFFFF_FFFF, 2'd0,
+                        "sticky bits cleared in mid-sweep");
+    wait_sweeps(target, 12000, "second sweep");
+    expect_register(ADDRESS_STATUS, 32'h1, 32'hFFFF_FFFF, 2'd0, "after the second sweep");
+
+    // Interval
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h0012_3400, ADDRESS_SWEEP_CONTROL, 32'h0012_3400, 32'hFFFF_FFFF,
+                        2'd0, "interval");
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h0, ADDRESS_SWEEP_CONTROL, 32'h0, 32'hFFFF_FFFF, 2'd0,
+                        "interval off");
+
+    // Dropped results from a telemetry reset in mid-sweep, then a clear
+    tries = 0;
+    do begin
+      start_sweep(0);
+      wait_words(40 + tries, 4000);
+      #(0.37 * tries + 0.05);
+      telemetry_reset_pulse(RESET_MINIMUM);
+      wait_cycles(20);
+      ring_read(ADDRESS_DROPPED_RESULTS, data, status);
+      tries++;
+    end while (data == 0 && tries < 6);
+    if (data == 0) begin
+      report_error("no dropped results from telemetry resets in mid-sweep");
+    end
+    expect_behind_write(ADDRESS_DROPPED_RESULTS, 32'h1234, ADDRESS_DROPPED_RESULTS, 32'h0, 32'hFFFF_FFFF, 2'd0,
+                        "dropped results cleared");
+
+    // Parity injection armed and disarmed, on a queue that nothing touches
+    q = random_below(QUEUES);
+    expect_behind_write(ADDRESS_PARITY_INJECT, 32'hFFFF_F800 | q, ADDRESS_PARITY_INJECT, 32'h8000_0000 | q,
+                        32'hFFFF_FFFF, 2'd0, "parity inject armed");
+    expect_behind_write(ADDRESS_PARITY_INJECT, 32'h0, ADDRESS_PARITY_INJECT, 32'h0, 32'hFFFF_FFFF, 2'd0,
+                        "parity inject disarmed");
+
+    // A captured parity error, then PARITY_QUEUE behind the clear of STATUS[6]
+    ring_write(ADDRESS_PARITY_INJECT, 32'h8000_0000 | q);
+    model.inject_queue = q;
+    row = empty_row();
+    set_lane(row, 0, q, 50);
+    row_queue.push_back(row);
+    wait_cycles(20);
+    row = empty_row();
+    set_lane(row, 1, q, 3);
+    row_queue.push_back(row);
+    wait_cycles(20);
+    expect_register(ADDRESS_PARITY_QUEUE, 32'h8000_0000 | q, 32'hFFFF_FFFF, 2'd0, "parity queue captured");
+    expect_behind_write(ADDRESS_STATUS, 32'h0000_0040, ADDRESS_PARITY_QUEUE, 32'h0, 32'hFFFF_FFFF, 2'd0,
+                        "parity queue cleared");
+    model.parity_seen = 0;
+    model.parity_first_queue = -1;
+    check_status(32'h0000_01FF, "parity error cleared");
+
+    // Record operations: pending, refused for op 0, refused behind a pending one
+    q = random_below(QUEUES);
+    expect_behind_write(ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(q)}, ADDRESS_STATUS, 32'h5, 32'hFFFF_FFFF,
+                        2'd0, "read record pending");
+    wait_record_idle("read record");
+    check_record(q);
+    expect_behind_write(ADDRESS_RECORD_CONTROL, {18'h0, 2'd0, 1'b0, 11'(q)}, ADDRESS_STATUS, 32'h9, 32'hFFFF_FFFF,
+                        2'd0, "op 0 refused");
+    expect_behind_write(ADDRESS_STATUS, 32'h0000_0008, ADDRESS_STATUS, 32'h1, 32'hFFFF_FFFF, 2'd0,
+                        "record refusal cleared");
+    ring_queue_request(0, ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(q)}, tag, 0);
+    expect_behind_write(ADDRESS_RECORD_CONTROL, {12'h0, 4'd5, 2'b00, 2'd2, 1'b0, 11'(q)}, ADDRESS_STATUS, 32'h9,
+                        32'hFFFF_FFFB, 2'd0, "second operation refused");
+    write_done.delete(tag);
+    ring_header_cycles.delete(tag);
+    ring_data_cycles.delete(tag);
+    wait_record_idle("read record");
+    expect_behind_write(ADDRESS_STATUS, 32'h0000_0008, ADDRESS_STATUS, 32'h1, 32'hFFFF_FFFF, 2'd0,
+                        "record refusal cleared");
+    expect_behind_write(ADDRESS_RECORD_CONTROL, {12'h0, 4'd6, 2'b00, 2'd2, 1'b0, 11'(q)}, ADDRESS_STATUS, 32'h5,
+                        32'hFFFF_FFFF, 2'd0, "set profile pending");
+    wait_record_idle("set profile");
+    model.set_profile(q, 6);
+    expect_behind_write(ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(q)}, ADDRESS_RECORD_DATA_LOW, 32'h0, 32'h0,
+                        2'd1, "read record pending");
+    wait_record_idle("read record");
+
+    // Profile marks, with the neighbouring marks unchanged
+    for (int f = 5; f < 8; f++) begin
+      data = random32();
+      expect_behind_write(ADDRESS_PROFILE_BASE + 16'(2 * f), data, ADDRESS_PROFILE_BASE + 16'(2 * f),
+                          {12'h0, data[19:0]}, 32'hFFFF_FFFF, 2'd0, "high mark");
+      model.mark_high[f] = data[19:0];
+      data = random32();
+      expect_behind_write(ADDRESS_PROFILE_BASE + 16'(2 * f + 1), data, ADDRESS_PROFILE_BASE + 16'(2 * f + 1),
+                          {12'h0, data[19:0]}, 32'hFFFF_FFFF, 2'd0, "low mark");
+      model.mark_low[f] = data[19:0];
+    end
+    check_all_marks("marks written behind reads");
+
+    // Refusals during the initialization pass after a core reset
+    ring_queue_request(1, ADDRESS_STATUS, random32(), tag, 1);
+    #(0.3);
+    core_reset_pulse(RESET_MINIMUM);
+    ring_wait_response(tag, data, status, "the read in the first cycle after core reset");
+    wait_cycles(10);
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h1, ADDRESS_STATUS, 32'h100, 32'hFFFF_FFFF, 2'd0,
+                        "start refused during initialization");
+    expect_behind_write(ADDRESS_SWEEP_CONTROL, 32'h1, ADDRESS_SWEEP_SEQUENCE, 32'h0, 32'hFFFF_FFFF, 2'd0,
+                        "start refused during initialization");
+    expect_behind_write(ADDRESS_RECORD_CONTROL, {18'h0, 2'd1, 1'b0, 11'(q)}, ADDRESS_STATUS, 32'h108, 32'hFFFF_FFFF,
+                        2'd0, "record operation refused during initialization");
+    wait_ready(INIT_CYCLES + 40, "after core reset");
+    expect_record_refused = 1;
+    expect_sweep_refused = 1;
+    check_status(32'hFFFF_FFFF, "status after init");
+    clear_status();
+    $display("ring reads right behind a write: %0d", ring_pairs_checked);
+    final_check();
+  endtask
+
   // Run selection, watchdog and verdict
 
   task automatic finish_bench();
@@ -2703,6 +3202,16 @@ module occupancy_monitor_tb;
     held_event_queue = -1;
     held_event_depth = 0;
     held_event_seen = 0;
+    crossing_checks = 0;
+    core_rise_time = 0.0;
+    telemetry_rise_time = 0.0;
+    telemetry_in_reset_time = 0.0;
+    core_in_reset_time = 0.0;
+    crossing_splits = 0;
+    results_arrived = 0;
+    results_written = 0;
+    trace_ring_pairs = 0;
+    ring_pairs_checked = 0;
     for (int i = 0; i < 8; i++) begin
       edge_reset_history[i] = 1;
       ring_input_history[i].valid = 0;
@@ -2750,6 +3259,8 @@ module occupancy_monitor_tb;
       "merge_rules": test_merge_rules();
       "hot_port": test_hot_port();
       "parity": test_parity();
+      "reset_crossing": test_reset_crossing();
+      "ring_order": test_ring_order();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
