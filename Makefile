@@ -30,7 +30,7 @@ export RESULTS := $(BUILD)
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 FLOW_COMMON := flow/platform.tcl flow/memories.tcl flow/settings.tcl
 
-.PHONY: all synth scan floorplan pdn place global stitch bench early check-floorplan \
+.PHONY: all synth scan floorplan pdn place global stitch bench test-crossings early check-floorplan \
         test-memories test-floorplan-check picture cells-table memory-tables pin-table ci clean
 
 all: place
@@ -111,6 +111,10 @@ early: $(BUILD)/3_3_place.odb $(MACRO_VIEWS)
 test-memories:
 	tclsh tests/memories/run.tcl
 
+# Resets at phases across the other domain's cycle, with the crossings checked inside the design
+test-crossings:
+	sh scripts/reset_crossing.sh $(BUILD)/reset_crossing
+
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
@@ -142,7 +146,7 @@ pin-table:
 	python3 scripts/pin_table.py --lef $(BUILD)/views/$(DESIGN).lef --run "$(MEMORY_RUN)" --out doc/pin_map.rst
 
 ci:
-	scripts/ci_steps.sh bench test-memories synth floorplan pdn global stitch place early check-floorplan test-floorplan-check
+	scripts/ci_steps.sh bench test-memories test-crossings synth floorplan pdn global stitch place early check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(BUILD)

@@ -55,9 +55,7 @@
       "+test=ordering",
       "+test=merge_rules",
       "+test=hot_port",
-      "+test=parity",
-      "+test=reset_crossing",
-      "+test=ring_order"
+      "+test=parity"
     ]
   },
   "spec": "doc/specification.rst",

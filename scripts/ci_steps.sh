@@ -21,7 +21,7 @@ for step in "$@"; do
         echo "FAIL $step ($(( $(date +%s) - start )) s), last lines of $logs/$step.log:"
         tail -n 25 "$logs/$step.log" | sed 's/^/    /'
         failed=$((failed + 1))
-        case $step in bench|test-memories) ;; *) stop=1 ;; esac
+        case $step in bench|test-memories|test-crossings) ;; *) stop=1 ;; esac
     fi
 done
 [ "$skipped" -gt 0 ] && echo "$skipped steps not run"

@@ -1093,131 +1093,23 @@ module occupancy_monitor_tb;
     telemetry_cycle_step();
   end
 
-  // Reset crossings
+  // Reset phase cases
 
-  // Each domain may see the other domain's reset change only at its own rising edge. A change between edges
-  // reaches the registers behind it on different sides of the next edge, which a zero-delay simulation does not
-  // show, so the monitors report it and then make that split at the next edge themselves.
+  // A wrapper testbench that sees inside the design sets phase_marks and drives result_arriving (a sweep result
+  // reaches the sweep engine at the next core edge) and word_loading (the output register loads a FIFO word at
+  // the next telemetry edge), so that each reset meets such an edge. Run alone, the bench places each reset by
+  // its phase ahead of the next edge only. The wrapper also counts the results lost inside the design and
+  // compares them with every DROPPED_RESULTS read that dropped_read announces.
+  bit phase_marks = 0;
+  bit result_arriving = 0;
+  bit word_loading = 0;
   bit crossing_checks;
-  realtime core_rise_time;
-  realtime telemetry_rise_time;
-  realtime telemetry_in_reset_time;
-  realtime core_in_reset_time;
-  int crossing_splits;
-
-  // Words written into the snapshot FIFO, in order, from its own write port
-  bit [65:0] fifo_words[$];
-  longint unsigned results_arrived;
-  longint unsigned results_written;
-
-  always @(posedge dut.telemetry_in_reset or negedge dut.telemetry_in_reset) begin
-    telemetry_in_reset_time = $realtime;
-  end
-
-  always @(posedge dut.core_in_reset or negedge dut.core_in_reset) begin
-    core_in_reset_time = $realtime;
-  end
-
-  // The sweep engine's in_flight takes the edge as if the telemetry reset had not arrived, while out_valid and
-  // DROPPED_RESULTS discard the result that arrives at that edge
-  always @(posedge core_clk) begin
-    bit between_edges;
-    bit arriving;
-    logic [5:0] kept;
-    between_edges = crossing_checks && telemetry_in_reset_time > core_rise_time &&
-                    telemetry_in_reset_time < $realtime;
-    core_rise_time = $realtime;
-    if (crossing_checks) begin
-      if (dut.sweep.result_arrive === 1'b1) begin
-        results_arrived++;
-      end
-      if (dut.snapshot_buffer.write_accept === 1'b1) begin
-        fifo_words.push_back(dut.snapshot_buffer.write_data);
-        if (!dut.snapshot_buffer.write_data[65]) begin
-          results_written++;
-        end
-      end
-    end
-    if (between_edges) begin
-      report_error($sformatf("telemetry_in_reset changed to %b at %0.3f ns, between core edges",
-                             dut.telemetry_in_reset, telemetry_in_reset_time));
-      if (dut.telemetry_in_reset === 1'b1 && dut.core_reset === 1'b0) begin
-        arriving = dut.sweep.result_arrive;
-        kept = dut.sweep.reserve - 6'(dut.sweep.out_valid) - 6'(arriving & dut.sweep.dropping);
-        #0.001;
-        force dut.sweep.in_flight = 5'(kept);
-        release dut.sweep.in_flight;
-        crossing_splits++;
-        $display("split at the core edge of %0.3f ns: in_flight %0d as without the reset, result arriving %b",
-                 core_rise_time, kept, arriving);
-      end
-    end
-  end
-
-  function automatic void check_taken_word(bit [65:0] word);
-    int position;
-    position = -1;
-    foreach (fifo_words[i]) begin
-      if (fifo_words[i] == word) begin
-        position = i;
-        break;
-      end
-    end
-    if (position < 0) begin
-      report_error($sformatf("snapshot word taken with first %b last %b data %016h is no FIFO word after the last one taken",
-                             word[65], word[64], word[63:0]));
-      return;
-    end
-    for (int i = 0; i <= position; i++) begin
-      void'(fifo_words.pop_front());
-    end
-  endfunction
-
-  // The flags of the snapshot output register take the edge as if the core reset had not arrived, while
-  // snapshot_data sees the FIFO held and keeps its word
-  always @(posedge telemetry_clk) begin
-    bit between_edges;
-    bit fifo_word;
-    bit held_valid;
-    bit held_first;
-    bit held_last;
-    between_edges = crossing_checks && core_in_reset_time > telemetry_rise_time && core_in_reset_time < $realtime;
-    telemetry_rise_time = $realtime;
-    if (crossing_checks && snapshot_valid === 1'b1 && snapshot_ready === 1'b1) begin
-      check_taken_word({snapshot_first, snapshot_last, snapshot_data});
-    end
-    if (between_edges) begin
-      report_error($sformatf("core_in_reset changed to %b at %0.3f ns, between telemetry edges", dut.core_in_reset,
-                             core_in_reset_time));
-      if (dut.core_in_reset === 1'b1) begin
-        held_valid = dut.snapshot_out.snapshot_valid;
-        held_first = dut.snapshot_out.snapshot_first;
-        held_last = dut.snapshot_out.snapshot_last;
-        fifo_word = (dut.snapshot_buffer.read_gray != dut.snapshot_buffer.write_gray_seen);
-        if (dut.telemetry_reset === 1'b1) begin
-          held_valid = 0;
-          held_first = 0;
-          held_last = 0;
-        end else if (fifo_word && (!held_valid || snapshot_ready === 1'b1)) begin
-          held_valid = 1;
-          held_first = dut.snapshot_buffer.read_data[65];
-          held_last = dut.snapshot_buffer.read_data[64];
-        end else if (snapshot_ready === 1'b1) begin
-          held_valid = 0;
-        end
-        #0.001;
-        force dut.snapshot_out.snapshot_valid = held_valid;
-        force dut.snapshot_out.snapshot_first = held_first;
-        force dut.snapshot_out.snapshot_last = held_last;
-        release dut.snapshot_out.snapshot_valid;
-        release dut.snapshot_out.snapshot_first;
-        release dut.snapshot_out.snapshot_last;
-        crossing_splits++;
-        $display("split at the telemetry edge of %0.3f ns: flags valid %b first %b last %b as without the reset",
-                 telemetry_rise_time, held_valid, held_first, held_last);
-      end
-    end
-  end
+  int phase_cases;
+  int telemetry_phase_cases;
+  string phase_case;
+  bit [31:0] phase_dropped;
+  event dropped_cleared;
+  event dropped_read;
 
   // Ring words of tagged requests by the cycle they were driven, to prove that two requests went back to back
   bit trace_ring_pairs;
@@ -1769,7 +1661,7 @@ module occupancy_monitor_tb;
     final_check();
   endtask
 
-  // Ring pass-through, registers, record operations and refusals
+  // Ring pass-through, registers, record operations and refusals, then reads right behind writes
   task automatic test_config();
     bit [31:0] data;
     bit [1:0] status;
@@ -1926,6 +1818,7 @@ module occupancy_monitor_tb;
     wait_cycles(300);
     ring_write(ADDRESS_PARITY_INJECT, 32'h0);
     final_check();
+    ring_order_pairs();
   endtask
 
   // Each profile on a queue of each bank, so that every bank reads every mark of its profile table.
@@ -1987,7 +1880,8 @@ module occupancy_monitor_tb;
     model.exact_events = 0;
   endtask
 
-  // Core reset alone, mid-traffic and mid-sweep, at several points of a snapshot transfer
+  // Core reset alone, mid-traffic and mid-sweep, at several points of a snapshot transfer and at phases across a
+  // telemetry cycle
   task automatic test_core_reset();
     int tag;
     int unsigned chosen;
@@ -2052,9 +1946,11 @@ module occupancy_monitor_tb;
     end
     check_status(32'h0000_01FF, "underflow after core reset");
     final_check();
+    core_reset_phases();
   endtask
 
-  // Telemetry reset alone in mid-sweep, across the cycles of a word's transfer and with a full FIFO
+  // Telemetry reset alone in mid-sweep, across the cycles of a word's transfer, with a full FIFO and at phases
+  // across a core cycle
   task automatic test_telemetry_reset();
     bit [31:0] data;
     bit [1:0] status;
@@ -2115,6 +2011,7 @@ module occupancy_monitor_tb;
     start_sweep(0);
     wait_sweeps(target, 12000, "sweep started after a telemetry reset");
     final_check();
+    telemetry_reset_phases();
   endtask
 
   // The clock gates' test enable is scan_enable | test_mode, so either pin alone opens every gate and a
@@ -2201,7 +2098,7 @@ module occupancy_monitor_tb;
     outputs_unjudged = 0;
   endtask
 
-  // Both resets together and overlapping, from random states of traffic, sweep and ring
+  // Both resets together and overlapping, from random states of traffic, sweep and ring, then at set phases
   task automatic test_both_resets();
     int tag;
     start_block();
@@ -2255,6 +2152,7 @@ module occupancy_monitor_tb;
     generator = GENERATE_SPREAD;
     wait_cycles(800);
     final_check();
+    both_resets_phases();
   endtask
 
   // Rows of one bank in contention, so that groups recirculate and entries wait and merge
@@ -2745,9 +2643,9 @@ module occupancy_monitor_tb;
     final_check();
   endtask
 
-  // Reset crossings into running logic
+  // Resets in mid-sweep at phases across a cycle
 
-  // Returns lead ns ahead of a core edge at which a sweep result reaches the sweep engine
+  // Returns lead ns ahead of a core edge, under phase marks one at which a sweep result reaches the sweep engine
   task automatic wait_before_result(realtime lead);
     int waited;
     waited = 0;
@@ -2755,8 +2653,8 @@ module occupancy_monitor_tb;
       @(posedge core_clk);
       #0.001;
       waited++;
-    end while (dut.sweep.result_arrive !== 1'b1 && waited < 500);
-    if (dut.sweep.result_arrive !== 1'b1) begin
+    end while (phase_marks && result_arriving !== 1'b1 && waited < 500);
+    if (phase_marks && result_arriving !== 1'b1) begin
       report_error("no sweep result arriving to meet the reset");
     end
     if (core_period - lead - 0.001 > 0.0005) begin
@@ -2764,7 +2662,8 @@ module occupancy_monitor_tb;
     end
   endtask
 
-  // Returns lead ns ahead of a telemetry edge at which the output register loads a FIFO word
+  // Returns lead ns ahead of a telemetry edge, under phase marks one at which the output register loads a
+  // FIFO word
   task automatic wait_before_load(realtime lead);
     int waited;
     waited = 0;
@@ -2772,8 +2671,8 @@ module occupancy_monitor_tb;
       @(posedge telemetry_clk);
       #0.001;
       waited++;
-    end while (dut.snapshot_buffer.read_valid !== 1'b1 && waited < 500);
-    if (dut.snapshot_buffer.read_valid !== 1'b1) begin
+    end while (phase_marks && word_loading !== 1'b1 && waited < 500);
+    if (phase_marks && word_loading !== 1'b1) begin
       report_error("no snapshot word in the FIFO to meet the reset");
     end
     if (TELEMETRY_PERIOD - lead - 0.001 > 0.0005) begin
@@ -2815,9 +2714,10 @@ module occupancy_monitor_tb;
     int reads;
     string what;
     what = $sformatf("a telemetry reset %0.3f ns ahead of a core edge", lead);
+    phase_case = what;
+    phase_cases++;
     ring_write(ADDRESS_DROPPED_RESULTS, 32'h0);
-    results_arrived = 0;
-    results_written = 0;
+    -> dropped_cleared;
     start_sweep(0);
     wait_words(40, 4000);
     wait_before_result(lead);
@@ -2833,23 +2733,24 @@ module occupancy_monitor_tb;
       report_error($sformatf("STATUS %08h after %0d reads following %s", data, reads, what));
     end
     ring_read(ADDRESS_DROPPED_RESULTS, data, status);
-    if (data != 32'(results_arrived - results_written)) begin
-      report_error($sformatf("DROPPED_RESULTS %0d after %s, %0d results arrived and %0d written", data, what,
-                             results_arrived, results_written));
-    end
+    phase_dropped = data;
+    telemetry_phase_cases++;
+    -> dropped_read;
     next_sweep_whole(what);
   endtask
 
   // Core reset alone, the pin falling lead ns ahead of a telemetry edge at which a FIFO word is loaded
   task automatic core_reset_crossing(realtime lead);
     int tag;
+    phase_case = $sformatf("a core reset %0.3f ns ahead of a telemetry edge", lead);
+    phase_cases++;
     start_sweep(0);
     wait_words(40, 4000);
     ring_queue_request(1, ADDRESS_STATUS, random32(), tag, 1);
     wait_before_load(lead);
     core_reset_pulse(RESET_MINIMUM);
     check_after_core_reset(tag);
-    next_sweep_whole($sformatf("a core reset %0.3f ns ahead of a telemetry edge", lead));
+    next_sweep_whole(phase_case);
   endtask
 
   // Both resets: the core pin lead ns ahead of a telemetry edge with a FIFO word and the telemetry pin
@@ -2857,6 +2758,8 @@ module occupancy_monitor_tb;
   // result and the core pin -stagger ns after it
   task automatic both_resets_crossing(realtime lead, realtime stagger);
     int tag;
+    phase_case = $sformatf("both resets, lead %0.3f ns and stagger %0.3f ns", lead, stagger);
+    phase_cases++;
     start_sweep(0);
     wait_words(40, 4000);
     ring_queue_request(1, ADDRESS_STATUS, random32(), tag, 1);
@@ -2882,39 +2785,48 @@ module occupancy_monitor_tb;
       join
     end
     check_after_core_reset(tag);
-    next_sweep_whole($sformatf("both resets, lead %0.3f ns and stagger %0.3f ns", lead, stagger));
+    next_sweep_whole(phase_case);
   endtask
 
-  // Each reset alone and both together in mid-sweep, at phases across a cycle of the domain they cross into
-  task automatic test_reset_crossing();
-    realtime telemetry_leads [$];
-    realtime core_leads [$];
-    start_block();
+  // Light traffic and an open stream in mid-run, then resets in mid-sweep at phases across a cycle of the
+  // domain they cross into
+  task automatic begin_phase_cases();
     ring_noise = 1;
     set_marks(0, 3000, 500);
     generator = GENERATE_LIGHT;
     wait_cycles(400);
     ready_mode = READY_ALWAYS;
     crossing_checks = 1;
+  endtask
 
-    // 1 and 2 ps before the edge, 2 and 1 ps after the edge before it, and points between
-    telemetry_leads = '{0.001, 0.002, 0.1, 0.3125, 0.625, 0.9375, 1.15, core_period - 0.002, core_period - 0.001};
-    foreach (telemetry_leads[i]) begin
-      telemetry_reset_crossing(telemetry_leads[i]);
+  // 1 and 2 ps before the edge, 2 and 1 ps after the edge before it, and points between
+  task automatic telemetry_reset_phases();
+    realtime leads [$];
+    begin_phase_cases();
+    leads = '{0.001, 0.002, 0.1, 0.3125, 0.625, 0.9375, 1.15, core_period - 0.002, core_period - 0.001};
+    foreach (leads[i]) begin
+      telemetry_reset_crossing(leads[i]);
     end
+    final_check();
+  endtask
 
-    core_leads = '{0.001, 0.002, 0.625, 1.25, 1.875, TELEMETRY_PERIOD - 0.002, TELEMETRY_PERIOD - 0.001};
-    foreach (core_leads[i]) begin
-      core_reset_crossing(core_leads[i]);
+  task automatic core_reset_phases();
+    realtime leads [$];
+    begin_phase_cases();
+    leads = '{0.001, 0.002, 0.625, 1.25, 1.875, TELEMETRY_PERIOD - 0.002, TELEMETRY_PERIOD - 0.001};
+    foreach (leads[i]) begin
+      core_reset_crossing(leads[i]);
     end
+    final_check();
+  endtask
 
+  task automatic both_resets_phases();
+    begin_phase_cases();
     both_resets_crossing(0.001, 0.0);
     both_resets_crossing(1.3, 0.0);
     both_resets_crossing(TELEMETRY_PERIOD - 0.001, 0.0);
     both_resets_crossing(0.002, 3.1);
     both_resets_crossing(0.001, -4.3);
-
-    $display("reset crossings split by the bench: %0d", crossing_splits);
     final_check();
   endtask
 
@@ -2958,7 +2870,9 @@ module occupancy_monitor_tb;
     end
   endtask
 
-  task automatic test_ring_order();
+  // Each write followed in the very next ring cycle by a read of a register that it affects, from a fresh
+  // reset and with no ring noise
+  task automatic ring_order_pairs();
     bit [31:0] data;
     bit [1:0] status;
     int tag;
@@ -2966,7 +2880,10 @@ module occupancy_monitor_tb;
     int unsigned tries;
     longint unsigned target;
     row_t row;
+    ring_noise = 0;
     start_block();
+    expect_record_refused = 0;
+    expect_sweep_refused = 0;
     trace_ring_pairs = 1;
     ready_mode = READY_ALWAYS;
 
@@ -3203,13 +3120,10 @@ module occupancy_monitor_tb;
     held_event_depth = 0;
     held_event_seen = 0;
     crossing_checks = 0;
-    core_rise_time = 0.0;
-    telemetry_rise_time = 0.0;
-    telemetry_in_reset_time = 0.0;
-    core_in_reset_time = 0.0;
-    crossing_splits = 0;
-    results_arrived = 0;
-    results_written = 0;
+    phase_cases = 0;
+    telemetry_phase_cases = 0;
+    phase_case = "";
+    phase_dropped = 0;
     trace_ring_pairs = 0;
     ring_pairs_checked = 0;
     for (int i = 0; i < 8; i++) begin
@@ -3259,8 +3173,6 @@ module occupancy_monitor_tb;
       "merge_rules": test_merge_rules();
       "hot_port": test_hot_port();
       "parity": test_parity();
-      "reset_crossing": test_reset_crossing();
-      "ring_order": test_ring_order();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
