@@ -113,7 +113,7 @@ test-memories:
 
 # Resets at phases across the other domain's cycle, with the crossings checked inside the design
 test-crossings:
-	sh scripts/reset_crossing.sh $(BUILD)/reset_crossing
+	RESET_CROSSING_JOBS=$(NUM_THREADS) sh scripts/reset_crossing.sh $(BUILD)/reset_crossing
 
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -124,7 +124,7 @@ checks: $(BUILD)/7_eco.gds
 	cat $(BUILD)/bank_read_slack.txt; \
 	sh scripts/scan_shift.sh $(BUILD)/7_eco.v $(BUILD)/scan_shift || status=1; \
 	sh scripts/reset_outputs.sh $(RTL_DIR) $(BUILD)/reset_outputs || status=1; \
-	sh scripts/reset_crossing.sh $(BUILD)/reset_crossing || status=1; \
+	RESET_CROSSING_JOBS=$(NUM_THREADS) sh scripts/reset_crossing.sh $(BUILD)/reset_crossing || status=1; \
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in func shift; do \
 	    LAYOUT=$(BUILD)/7_eco.odb PARASITICS=$(BUILD)/7_eco.spef CORNER=$$corner MODE=$$mode \
