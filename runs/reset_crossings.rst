@@ -1,8 +1,8 @@
 Reset crossings and the late sweep refusal
 ==========================================
 
-Two faults in the RTL and one false reason in the constraints, mended in one change (``7e3c2bf``) and laid
-out in one ``make signoff`` of that commit from a clean checkout.
+Two faults in the RTL and one false reason in the constraints, mended in one change (``7e3c2bf``), whose
+layout was started as one ``make signoff`` of that commit from a clean checkout.
 
 The faults
 ----------
@@ -85,3 +85,27 @@ of each side, not at every register that took the reset before the mend.
 
 The fault 3 reason has no test of its own. A word is loaded at the telemetry edge after its pointer is seen, at
 least two telemetry periods after it was written, so the bound of one telemetry period keeps its margin.
+
+Layout
+------
+
+One ``make signoff`` of ``7e3c2bf`` from a clean checkout, 12 threads a stage and 10 for routing, started at
+00:17 UTC. Global route had no overflow, and detailed route ended with 0 violations. The figures are the flow's
+own reports (slow and fast corner, setup and hold, 5% OCV).
+
+==============  ====================  ==================  ========  =======
+Stage           Setup slow (ps)       Hold slow / fast    Cells     Ended
+==============  ====================  ==================  ========  =======
+placement       -11.6 (TNS -44.4)     +5.4 / \-           \-        00:29
+tree            -7.6 (TNS -26.5)      +12.3 / +4.7        168,575   00:58
+global route    +4.6                  +15.1 / +5.9        170,293   01:18
+finish          -45.8 (TNS -155.5)    +2.6 / -4.0         170,293   02:15
+ECO round 1     -8.1 (TNS -8.1)       +13.6 / +1.6        170,748   03:25
+ECO round 2     +7.1                  +13.8 / +4.8        170,800   04:41
+==============  ====================  ==================  ========  =======
+
+Each ECO round's routing stopped on pins without an access point (DRT-1231) and routed on the retry: round 1 on
+its second attempt, round 2 on its third. Round 2 routed within the rounds' setup and hold
+triggers but left one slew miss, so round 3 ran: one buffer for the slew miss, one pin swap for setup (+7.1 to
++13.1 ps) and one hold buffer. The run was stopped during round 3's second routing attempt, 4 h 53 min after it started, so it reached
+neither the views nor sign-off, and the mend is not signed off.

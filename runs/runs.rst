@@ -20,6 +20,7 @@ second pass, 6_final        GDS            -37.8       -0.304       -22.0      0
 clean run, 7_eco            sign-off       -50.4       -0.403       -8.7       0         0      31,136
 fixed RTL, 6_final          GDS            -19.5       -0.244       -28.5      0         0      31,310
 fixed RTL, 7_eco            sign-off       -7.0        -0.010       -20.7      0         0      31,630
+reset crossings, 7_2_eco    ECO round 2    +7.1        0.000        +4.8       0         0      \-
 ==========================  =============  ==========  ===========  =========  ========  =====  ===========
 
 Records:
@@ -28,6 +29,7 @@ Records:
 - ``placement.rst``: the three placement runs, their repairs and the worst paths
 - ``timing_closure.rst``: the 8-bank runs that took placed timing from -1,134 ps to -8 ps
 - ``crossings.rst``: the crossing check on the placed netlist
+- ``reset_crossings.rst``: the reset crossing mend, its tests before and after, and its layout run
 - ``placement_8_banks.rst``: the CI flow at the RTL's default of 8 banks, and the build of the revised RTL
 - ``timing_closure.rst``: the RTL changes that took the 8-bank placement to its present timing
 - ``timing_correlation.rst``: why the flow read setup 11.5 ps better than sign-off, and the fix

@@ -16,13 +16,23 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 ## Status
 
 Release 1.0.1 (commit `df63287`) is the latest release and is signed off, with SIGNOFF PASS and the release bars on
-one `make signoff` of `f420cbd`. The head carries the back end meant for release 1.1. Its first whole build, one
-`make signoff` of `acba527`, reached 327.6 ps of `core_clk` insertion and 5,819 hold cells at the tree stage, but
-its first ECO round's reroutes detoured in one region of queue bank 4 and left 60 slew misses that later rounds did
-not mend, so its sign-off failed on `electrical` alone among the layout checks, with timing, clocks (54.6 ps worst
-tree slew), IR drop and power passing (`runs/release_11_build.rst`). The head since limits the placement's fanout
-trees to nets of more than 200 loads and sizes the tree's leaf and gated buffers for power; neither change has been
-routed. The release history is in `runs/release_history.rst`.
+one `make signoff` of `f420cbd`. The head is not signed off.
+
+The head mends two RTL faults and one constraint reason (`runs/reset_crossings.rst`). Each domain now takes the
+other domain's reset only through a two-stage synchronizer, so no register takes it asynchronously, and the two
+sides of the snapshot FIFO exchange hold flags. A refused sweep start reaches `STATUS` in time for a read right
+behind it. The bench (12 runs), `scripts/reset_crossing.sh` and the four-state reset check pass on it, and
+sign-off's crossings check passed on its placed design. Its layout was started as one `make signoff` of `7e3c2bf`
+from a clean checkout, the last commit that changes the RTL, the constraints or a layout stage. That run routed
+its second ECO round to +7.1 ps of setup and +13.8 / +4.8 ps of hold (slow / fast) with 170,800 cells, and was in
+its third round, for one slew miss, 4 h 53 min after its start. It did not reach sign-off, so the mend is not
+signed off.
+
+The head also carries the back end meant for release 1.1, unchanged. Its first whole build, one `make signoff` of
+`acba527`, failed sign-off on `electrical` alone among the layout checks, with 60 slew misses from routed detours
+beside stacked leaves of the placement's fanout trees (`runs/release_11_build.rst`). The head builds those trees
+only on nets of more than 200 loads and sizes the tree's leaf and gated buffers for power. The release history is
+in `runs/release_history.rst`.
 
 ## Targets
 
@@ -45,7 +55,19 @@ in the files named in the last column. "Limit as now" means that release 1.1 kee
 
 ## Open items
 
-These items were open at release 1.0.1. `runs/release_open.rst` gives each with its figure and source.
+The reset crossing mend leaves these open:
+
+- Layout and sign-off of the mend. The `make signoff` of `7e3c2bf` did not reach sign-off. It was in its
+  third ECO round after 4 h 53 min, with four stops of ECO routing on pins without an access point (DRT-1231)
+  retried. With sign-off after it (101 minutes at release 1.0.1, `runs/build_time.rst`), a whole run takes
+  longer than six hours.
+- Sign-off does not judge reset-domain crossings, and zero-delay simulation does not show them. The project's
+  check is the wrapper test, which makes the split at one register on each side (the sweep engine's `in_flight`
+  and the snapshot output flags), not at every register that took the reset before the mend. It compares taken
+  words with the FIFO's writes by value, so its core reset cases are timed in the peak phase, where every word
+  differs.
+
+The items below were open at release 1.0.1. `runs/release_open.rst` gives each with its figure and source.
 
 - `make signoff` with the checks took 5 h 53 min against 5 hours. The DRT-1231 stops, the second routed ECO
   round and the 101-minute sign-off limit it (`runs/build_time.rst`).
@@ -85,7 +107,8 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the reset crossing test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
+| `make test-crossings` | the bench's reset runs under `tests/reset_crossing_tb.sv`, which checks the reset crossings inside the design (`scripts/reset_crossing.sh`) |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
 | `make signoff` | the whole flow from an empty build folder to GDS, up to four ECO rounds and views, then `make signoff-run` |
