@@ -34,8 +34,8 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_route.odb flow/finish.tcl flow/stream_gds.py 
 # ECO_TRIGGER_PS and hold over ECO_HOLD_TRIGGER_PS, no slew or capacitance miss and, where the round mends the
 # tree, no tree pin over ECO_CLOCK_TRIGGER_PS) changes nothing and copies its outputs, so the later rounds cost
 # minutes once one has landed. The first round repairs the finish stage and mends any tree net that routing took
-# over the slew limit; the second repairs the routed and extracted first round, and the third and fourth what the
-# routing of the round before cost.
+# over the slew limit; the second repairs the routed and extracted first round, the third what the routing of the
+# second cost and any tree net still over the slew limit, and the fourth what the routing of the third cost.
 # Hold is repaired with 5 ps in hand and triggers a round only below 0.5 ps. A round's routing moves only the nets
 # that it touched, and the tree stage and global route already hold every class to its margin, so a larger margin
 # here would add a cell to each of the many endpoints that routing leaves a few picoseconds clear.
@@ -69,9 +69,13 @@ $(BUILD)/7_2_eco_repaired.odb: $(BUILD)/7_1_eco.odb flow/eco.tcl $(CTS_COMMON) $
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_2_eco 0 "$(OPENROAD_ROUTE)"
 
+# The third round also gives a tree net with a load still over 57 ps a second driver or a repeater, as the first
+# round does. A driver that the earlier rounds made their strongest can still be over the 60 ps limit once its
+# own net is routed again: the root buffer of a gated slot's subtree, a BUFx24 after the second round, read
+# 61.5 ps at its far loads. The fourth round then repairs what the routing of that edit costs.
 $(BUILD)/7_3_eco_repaired.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl $(CTS_COMMON) $(BACKEND_COMMON)
 	ECO_FROM=7_2_eco ECO_TO=7_3_eco ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_DRIVE_PS=57 \
-	  ECO_CLOCK_SLEW_PS=0 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_3_eco.log flow/eco.tcl
+	  ECO_CLOCK_SLEW_PS=57 $(ECO_ENV) $(OPENROAD) -log $(BUILD)/logs/7_3_eco.log flow/eco.tcl
 
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco_repaired.odb $(ECO_ROUTE) $(BACKEND_COMMON)
 	sh flow/eco_route.sh $(BUILD) 7_3_eco 0 "$(OPENROAD_ROUTE)"
