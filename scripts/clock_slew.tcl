@@ -107,10 +107,23 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 foreach line [split $annotation \n] { dict set unannotated_pins [string trim $line] 1 }
+# A driver whose net has no load has no wire, so the extraction writes no section for it; it is counted and left
+# out of this test. Its own slew is still measured below.
 set unannotated 0
+set unloaded {}
 foreach pin $pins {
     if {[get_property $pin direction] ne "output"} continue
-    if {[dict exists $unannotated_pins [get_full_name $pin]]} { incr unannotated }
+    if {![dict exists $unannotated_pins [get_full_name $pin]]} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        lappend unloaded [get_full_name $pin]
+        continue
+    }
+    incr unannotated
+}
+if {[llength $unloaded]} {
+    puts [format "clock_slew: %d clock net drivers drive no load, so their nets have no wire and no parasitics: %s" \
+        [llength $unloaded] [join [lrange $unloaded 0 9] " "]]
 }
 if {$unannotated} { stop "$unannotated clock net drivers have no parasitics in $parasitics" }
 
