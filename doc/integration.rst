@@ -30,25 +30,25 @@ During scan shift both resets must be held high, because the reset synchronizers
 The clocks reach the registers through the block's own trees. The table gives the mean insertion delay at the
 registers, from the clock pin, and how far the registers on port paths lie from that mean, each arrival taken
 midway between early and late. It was measured by ``scripts/port_clocks.tcl`` on the extracted ``7_eco``
-layout of release 1.0.1's build (``make signoff`` from a clean checkout of commit ``f420cbd``), one corner a
-session. The port budgets count from the mean, so a top level that balances its clock
-to the block's pin needs to allow for the insertion delay.
+layout of the head's build (``make signoff`` of ``7e3c2bf`` from a clean checkout, its last two ECO rounds run
+with ``f45a460``), one corner a session. The port budgets count from the mean, so a top level that balances its
+clock to the block's pin needs to allow for the insertion delay.
 
 =================  =======  ==============  ==============================  ===============================
 Clock              Corner   Mean insertion  Input port registers from mean  Output port registers from mean
 =================  =======  ==============  ==============================  ===============================
-``core_clk``       slow     421.9 ps        -31.3 to -0.3 ps (641)          -26.2 to -5.7 ps (67)
-``core_clk``       typical  319.8 ps        -23.3 to +1.9 ps (641)          -19.4 to -3.1 ps (67)
-``core_clk``       fast     261.8 ps        -19.1 to +3.5 ps (641)          -16.9 to -1.4 ps (67)
-``telemetry_clk``  slow     74.6 ps         -1.3 to +0.6 ps (9)             -1.7 to +2.5 ps (67)
-``telemetry_clk``  typical  55.3 ps         -1.2 to +0.7 ps (9)             -1.6 to +2.2 ps (67)
-``telemetry_clk``  fast     44.6 ps         -1.2 to +0.7 ps (9)             -1.7 to +2.0 ps (67)
+``core_clk``       slow     356.6 ps        -33.7 to +47.0 ps (641)         -22.9 to +47.0 ps (67)
+``core_clk``       typical  270.0 ps        -24.9 to +39.2 ps (641)         -15.6 to +39.3 ps (67)
+``core_clk``       fast     221.0 ps        -19.9 to +34.8 ps (641)         -12.5 to +34.8 ps (67)
+``telemetry_clk``  slow     69.5 ps         -2.2 to +2.5 ps (9)             -5.6 to +3.1 ps (67)
+``telemetry_clk``  typical  51.0 ps         -1.5 to +1.3 ps (9)             -4.6 to +2.0 ps (67)
+``telemetry_clk``  fast     40.2 ps         -1.2 to +1.2 ps (9)             -4.0 to +1.6 ps (67)
 =================  =======  ==============  ==============================  ===============================
 
-Sign-off's ``clocks`` check judges the same spread on its own count of 740 ``core_clk`` and 76 ``telemetry_clk``
-port registers, against 708 and 76 here. On this layout it read 34.5 ps for ``core_clk`` at the slow corner
-(``g_bank[4].queue_bank.events.entries[120]``, later than the mean) and 2.5 ps for ``telemetry_clk``, against
-its limits of 62.5 ps and 125 ps.
+Sign-off's ``clocks`` check judges the same spread on its own count of 736 ``core_clk`` and 76 ``telemetry_clk``
+port registers, against 708 and 76 here. On this layout it read 47.0 ps for ``core_clk`` at the slow corner
+(``config_out_data[30]``, later than the mean) and 5.6 ps for ``telemetry_clk``, against its limits of 62.5 ps
+and 125 ps.
 
 Port budgets
 ------------
@@ -108,18 +108,18 @@ by ``make macro-views``, so that each macro draws the assumed 1.2 mW. Its timing
 view as it is, the macros alone would draw 135 mW.
 
 =======================================  ===========================================
-Figure                                   ``7_eco`` of release 1.0.1's build
+Figure                                   ``7_eco`` of the head's build
 =======================================  ===========================================
-total power, typical corner, workload    52.1 mW
+total power, typical corner, workload    50.5 mW
 of which the 24 macros                   28.8 mW
-clock network                            7.7 mW
-leakage                                  0.33 mW
-worst static drop, VDD                   1.44% (10.1 mV)
-worst static drop, VSS                   1.06% (7.4 mV)
+clock network                            6.5 mW
+leakage                                  0.29 mW
+worst static drop, VDD                   1.42% (10.0 mV)
+worst static drop, VSS                   1.10% (7.7 mV)
 =======================================  ===========================================
 
-The figures are those of sign-off's ``power`` and ``ir`` checks in the run of release 1.0.1's build (``make
-signoff`` from a clean checkout of commit ``f420cbd``). The drop is the block's own, measured from its M9 feed
+The figures are those of sign-off's ``power`` and ``ir`` checks in the run of the head's build (``make
+signoff-run`` at ``148d53f``). The drop is the block's own, measured from its M9 feed
 points, and the chip's grid and bumps come on top of it.
 
 Scan
@@ -137,8 +137,9 @@ Hand-off views
 ``make views`` writes every view from the final layout (``7_eco``) into ``build/occupancy_monitor/views``.
 The abstract and the six timing models, a late and an early one for each corner, are committed in ``views/``,
 and sign-off compares the committed copies with the ones that its run built. The committed views and the pin and
-macro tables below come from release 1.0.1's build, whose views equalled those of the trial build of
-``724820a``.
+macro tables below come from the head's build (``make signoff`` of ``7e3c2bf`` from a clean checkout, its last
+two ECO rounds run with ``f45a460``). Release 1.0.1's views are those whose checksums ``runs/release.rst``
+gives.
 
 ==========  =================================================================================================
 View        Content
@@ -189,7 +190,7 @@ typical  up to +26.9 ps (``delta_ready``)           -0.6 to 0.0 ps
 fast     up to +20.1 ps (``delta_ready``)           -0.7 to 0.0 ps
 =======  =========================================  ==============================
 
-On release 1.0.1's views, ``make check-views`` in its ``make signoff`` found every one of the 380 ports within
-0.8 ps of the flat layout at each corner, setup through the late models and hold through the early ones.
+On the head's views, ``make check-views`` after its ``make signoff-run`` at ``148d53f`` found every one of the
+380 ports within 0.8 ps of the flat layout at each corner, setup through the late models and hold through the early ones.
 
 .. include:: macro_map.rst

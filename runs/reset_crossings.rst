@@ -102,10 +102,50 @@ global route    +4.6                  +15.1 / +5.9        170,293   01:18
 finish          -45.8 (TNS -155.5)    +2.6 / -4.0         170,293   02:15
 ECO round 1     -8.1 (TNS -8.1)       +13.6 / +1.6        170,748   03:25
 ECO round 2     +7.1                  +13.8 / +4.8        170,800   04:41
+ECO round 3     +6.6                  +11.5 / +1.0        170,805   \-
 ==============  ====================  ==================  ========  =======
 
 Each ECO round's routing stopped on pins without an access point (DRT-1231) and routed on the retry: round 1 on
-its second attempt, round 2 on its third. Round 2 routed within the rounds' setup and hold
-triggers but left one slew miss, so round 3 ran: one buffer for the slew miss, one pin swap for setup (+7.1 to
-+13.1 ps) and one hold buffer. The run was stopped during round 3's second routing attempt, 4 h 53 min after it started, so it reached
-neither the views nor sign-off, and the mend is not signed off.
+its second attempt, round 2 on its third, round 3 on its second. The first attempt of rounds 1, 2 and 3 stopped
+on the same pin, ``g_hist_bank[4].hist_bank.second_data[55]$_DFF_P_/SE``, because each round's repair starts
+with an empty list of stopped pins; a list carried from round to round would save one attempt, 15 to 20
+minutes, a round. That is not done.
+
+Round 2 routed within the rounds' setup and hold triggers but left one clock slew miss: the root buffer of grant
+slot 3's gated subtree (``clknet_0_grant.g_slot[3].slot_clk``, 4 loads), already a ``BUFx24`` after round 2,
+read 61.5 ps at its far loads against the 60 ps limit. Rounds 2 to 4 could only make a driver stronger, so the
+run was stopped in round 3, and ``f45a460`` gives round 3 the second driver that round 1 gives a tree net over its
+slew setting (57 ps). Round 3 was then run again from round 2's database in a clone at ``f45a460``, on the same
+build: it repaired to +13.1 ps setup and +13.8 / +5.0 ps hold, split the one tree net, and routed to +6.6 ps setup
+and +11.5 / +1.0 ps hold (slow / fast) with 170,805 cells. Round 4 found the triggers met and copied the stage.
+The run reached its views in a session after the one that started it, so it has no table of stage times.
+
+``scripts/clock_slew.tcl`` first stopped on this layout: the tree stage leaves 12 ``core_clk`` leaf and delay
+buffers with no load, whose nets have no wire and no parasitics. ``148d53f`` counts and names such drivers
+instead of failing on them. Why the tree stage left them unloaded was not traced; they are likely the leaves of
+the 68 clock gates that the stage moves.
+
+Sign-off
+--------
+
+``make signoff-run`` at ``148d53f``, in a clone whose build folder is the build above, gave SIGNOFF PASS with 29
+checks passed (frozen, antenna, levels, faults and record not applicable) and rebuilt 7 of 7 items equal, in
+8,144 s. The project's checks after it passed: macro count, SLVT share (636 of 172,640 cells, 0.4%), keep-out,
+bank read slack (worst +20.1 ps out of bank 1 macro 0), scan chains, reset outputs, clock slew (worst 55.0 ps
+at a tree pin and 56.1 ps at a register clock pin, slow corner), the abstract check, and model agreement (380
+ports within 0.8 ps of the flat layout at each corner).
+
+==========================  =========================================
+Figure                      Sign-off of ``148d53f`` on this layout
+==========================  =========================================
+setup slack                 +6.6 slow, +189.9 typical, +282.5 fast ps
+hold slack                  +11.5 slow, +10.1 typical, +1.0 fast ps
+power, typical, workload    50.49 mW (macros 28.8, clock 6.48)
+static IR drop              1.42% VDD, 1.10% VSS
+logic cells                 145,191
+``core_clk`` port skew      47.0 ps slow (limit 62.5)
+==========================  =========================================
+
+Rounds 1 and 2 were routed with the flow of ``7e3c2bf``, rounds 3 and 4 with that of ``f45a460``; the flows differ
+only in round 3's slew setting. A whole ``make signoff`` of the head from an empty build folder was not run, so
+its time is not measured.

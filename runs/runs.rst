@@ -21,6 +21,7 @@ clean run, 7_eco            sign-off       -50.4       -0.403       -8.7       0
 fixed RTL, 6_final          GDS            -19.5       -0.244       -28.5      0         0      31,310
 fixed RTL, 7_eco            sign-off       -7.0        -0.010       -20.7      0         0      31,630
 reset crossings, 7_2_eco    ECO round 2    +7.1        0.000        +4.8       0         0      \-
+reset crossings, 7_eco      sign-off       +6.6        0.000        +1.0       0         0      30,483
 ==========================  =============  ==========  ===========  =========  ========  =====  ===========
 
 Records:

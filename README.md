@@ -9,58 +9,71 @@ carries 16 of them. The specification and interface are in `doc/`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the GDS of release 1.0.1's build after its last ECO round, `7_eco` (`runs/stage_times.rst`),
+The picture is the GDS of the head's build after its last ECO round, `7_eco` (`runs/reset_crossings.rst`),
 drawn by `flow/layout_image.py`: queue macros in pairs along the north and south edges, histogram macros against
 the east edge, the keep-out in the northeast corner, and the pins by edge.
 
 ## Status
 
-Release 1.0.1 (commit `df63287`) is the latest release and is signed off, with SIGNOFF PASS and the release bars on
-one `make signoff` of `f420cbd`. The head is not signed off.
+Release 1.0.1 (commit `df63287`) is the latest release, signed off with SIGNOFF PASS and the release bars on one
+`make signoff` of `f420cbd`.
+
+The head's design is signed off: `make signoff-run` at `148d53f` gave SIGNOFF PASS (29 checks passed; frozen, antenna,
+levels, faults and record not applicable) on the layout of `7e3c2bf`, the last commit that changes the RTL or the
+constraints, built by `make signoff` from a clean checkout with its last two ECO rounds run at `f45a460`. The
+project's checks after it passed too. The head's figures below come from that run, and the committed views,
+`runs/signoff.csv`, `runs/cells_by_unit.rst` and the picture from its build (`runs/reset_crossings.rst`). No
+release has been made of it. The commits after `148d53f` change only the committed views, records and
+documents.
 
 The head mends two RTL faults and one constraint reason (`runs/reset_crossings.rst`). Each domain now takes the
 other domain's reset only through a two-stage synchronizer, so no register takes it asynchronously, and the two
 sides of the snapshot FIFO exchange hold flags. A refused sweep start reaches `STATUS` in time for a read right
-behind it. The bench (12 runs), `scripts/reset_crossing.sh` and the four-state reset check pass on it, and
-sign-off's crossings check passed on its placed design. Its layout was started as one `make signoff` of `7e3c2bf`
-from a clean checkout, the last commit that changes the RTL, the constraints or a layout stage. That run routed
-its second ECO round to +7.1 ps of setup and +13.8 / +4.8 ps of hold (slow / fast) with 170,800 cells, and was in
-its third round, for one slew miss, 4 h 53 min after its start. It did not reach sign-off, so the mend is not
-signed off.
+behind it. The bench (12 runs), `scripts/reset_crossing.sh` and the four-state reset check pass on it.
 
-The head also carries the back end meant for release 1.1, unchanged. Its first whole build, one `make signoff` of
-`acba527`, failed sign-off on `electrical` alone among the layout checks, with 60 slew misses from routed detours
-beside stacked leaves of the placement's fanout trees (`runs/release_11_build.rst`). The head builds those trees
-only on nets of more than 200 loads and sizes the tree's leaf and gated buffers for power. The release history is
-in `runs/release_history.rst`.
+The head's back end is the one meant for release 1.1. Its first whole build, one `make signoff` of `acba527`,
+failed sign-off on `electrical` alone among the layout checks (`runs/release_11_build.rst`); the head builds the
+placement's fanout trees only on nets of more than 200 loads and sizes the tree's leaf and gated buffers for
+power, and its build above passed. It meets two of the six release 1.1 targets that go beyond the limits, the
+hold and repair buffer counts (table below). The release history is in `runs/release_history.rst`.
 
 ## Targets
 
-Release 1.0.1's figures come from its build, one `make signoff` of `f420cbd` from a clean checkout, as recorded
-in the files named in the last column. "Limit as now" means that release 1.1 keeps the sign-off limit.
+Release 1.0.1's figures come from its build, one `make signoff` of `f420cbd` from a clean checkout; the head's
+from the sign-off of `148d53f` on the layout of `7e3c2bf` described under Status. The last column names the
+records. "Limit as now" means that release 1.1 keeps the sign-off limit.
 
-| figure | limit | release 1.0.1 | release 1.1 target | source |
-|---|---|---|---|---|
-| setup slack | met at 1.25 ns, setup uncertainty 38 ps, 5% OCV | +14.0 ps slow, +184.2 ps typical, +268.2 ps fast | limit as now | `f420cbd` build, sign-off `slack` (`runs/release.rst`) |
-| hold slack | met with 10 ps uncertainty | +18.9 ps slow, +8.1 ps fast, in both modes | limit as now | `f420cbd` build, sign-off `slack` (`runs/release.rst`) |
-| clock slew | 60 ps, the kit's limit, in both SDCs | 47.6 ps at register clock pins, every clock pin at most 54.0 ps at all three corners | 60 ps met at the tree stage, no ECO edit of a tree net | `f420cbd` build, sign-off `clocks`, `scripts/clock_slew.tcl` |
-| SLVT share | at most 28% of cells | 0.7% (1,366 of 190,485 cells) | 28%, limit as now | `f420cbd` build, `scripts/slvt_share.tcl` on `7_eco` |
-| static IR drop | at most 3% per rail | 1.44% (10.1 mV) on VDD, 1.06% (7.4 mV) on VSS | 3%, limit as now | `f420cbd` build, sign-off `ir` (`runs/release.rst`) |
-| power | none | 52.1 mW at the typical corner on the workload run | at most 50.0 mW | `f420cbd` build, sign-off `power` (`runs/signoff.csv`) |
-| `core_clk` mean insertion | none | 421.9 ps at the slow corner | at most 340 ps at the slow corner | `f420cbd` build, `scripts/port_clocks.tcl` (`doc/integration.rst`) |
-| hold buffers and delay cells | none | 23,851 | at most 12,000 | `f420cbd` build, `runs/cells_by_unit.rst` |
-| repair buffers | none | 15,788 | fewer than 15,788 | `f420cbd` build, `runs/cells_by_unit.rst` |
-| `make signoff` time | 5 hours with the project's checks | 5 h 53 min with the checks, 5 h 35 min through sign-off | at most 5 hours | `f420cbd` build, `runs/stage_times.rst` |
-| placed cells | at most 150,000 logic cells | 190,485 without taps and fillers, 145,144 logic cells | 150,000 logic cells, limit as now | `f420cbd` build, sign-off `size` (`runs/release.rst`) |
+| figure | limit | release 1.0.1 | head | release 1.1 target | source |
+|---|---|---|---|---|---|
+| setup slack | met at 1.25 ns, setup uncertainty 38 ps, 5% OCV | +14.0 ps slow, +184.2 ps typical, +268.2 ps fast | +6.6 ps slow, +189.9 ps typical, +282.5 ps fast | limit as now | sign-off `slack` (`runs/release.rst`, `runs/signoff.csv`) |
+| hold slack | met with 10 ps uncertainty | +18.9 ps slow, +8.1 ps fast, in both modes | +11.5 ps slow, +10.1 ps typical, +1.0 ps fast, in both modes | limit as now | sign-off `slack` (`runs/release.rst`, `runs/signoff.csv`) |
+| clock slew | 60 ps, the kit's limit, in both SDCs | 47.6 ps at register clock pins, every clock pin at most 54.0 ps at all three corners | 47.0 ps at register clock pins (typical); at the slow corner at most 55.0 ps at tree pins and 56.1 ps at register clock pins | 60 ps met at the tree stage, no ECO edit of a tree net: not met, ECO round 3 gave one tree net (61.5 ps) a second driver | sign-off `clocks`, `scripts/clock_slew.tcl` |
+| SLVT share | at most 28% of cells | 0.7% (1,366 of 190,485 cells) | 0.4% (636 of 172,640 cells) | 28%, limit as now | `scripts/slvt_share.tcl` on `7_eco` |
+| static IR drop | at most 3% per rail | 1.44% (10.1 mV) on VDD, 1.06% (7.4 mV) on VSS | 1.42% (10.0 mV) on VDD, 1.10% (7.7 mV) on VSS | 3%, limit as now | sign-off `ir` |
+| power | none | 52.1 mW at the typical corner on the workload run | 50.49 mW (macros 28.8, clock network 6.48, leakage 0.29) | at most 50.0 mW: not met | sign-off `power` (`runs/signoff.csv`) |
+| `core_clk` mean insertion | none | 421.9 ps at the slow corner | 356.6 ps at the slow corner | at most 340 ps at the slow corner: not met | `scripts/port_clocks.tcl` (`doc/integration.rst`) |
+| hold buffers and delay cells | none | 23,851 | 7,975 | at most 12,000: met | `runs/cells_by_unit.rst` |
+| repair buffers | none | 15,788 | 14,747 | fewer than 15,788: met | `runs/cells_by_unit.rst` |
+| `make signoff` time | 5 hours with the project's checks | 5 h 53 min with the checks, 5 h 35 min through sign-off | not measured: the run spans two sessions; its layout reached round 2's end in 4 h 24 min, and sign-off alone took 2 h 16 min | at most 5 hours: not met | `runs/stage_times.rst`, `runs/reset_crossings.rst` |
+| placed cells | at most 150,000 logic cells | 190,485 without taps and fillers, 145,144 logic cells | 172,664 without taps and fillers, 145,191 logic cells | 150,000 logic cells, limit as now | sign-off `size`, `runs/cells_by_unit.rst` |
 
 ## Open items
 
-The reset crossing mend leaves these open:
+The head's sign-off leaves these open:
 
-- Layout and sign-off of the mend. The `make signoff` of `7e3c2bf` did not reach sign-off. It was in its
-  third ECO round after 4 h 53 min, with four stops of ECO routing on pins without an access point (DRT-1231)
-  retried. With sign-off after it (101 minutes at release 1.0.1, `runs/build_time.rst`), a whole run takes
-  longer than six hours.
+- Fast-corner hold is met by +1.0 ps, the thinnest margin so far (release 1.0.1: +8.1 ps). The last ECO round
+  repaired to +5.0 ps and lost 4 ps in routing.
+- Release 1.1's power target: 50.49 mW against 50.0. The clock network fell from 7.7 to 6.5 mW; the macros'
+  28.8 mW follow from the assumed 1.2 mW each. No further power step was run.
+- Release 1.1's insertion target: 356.6 ps against 340 ps at the slow corner (was 421.9 ps).
+- Release 1.1's clock slew target: ECO round 3 gave one gated subtree's root net, at 61.5 ps after round 2, a
+  second driver, so the tree stage's own result did not hold to the end.
+- The tree stage leaves 12 `core_clk` leaf and delay buffers with no load. The cause was not traced.
+- ECO routing stopped on pins without an access point (DRT-1231) in each of rounds 1 to 3, the first attempt
+  of each on the same pin, and routed on the retry. Carrying the stopped pins from round to round was not done.
+- The head's layout is not one uninterrupted `make signoff`: rounds 1 and 2 ran with the flow of `7e3c2bf` and
+  rounds 3 and 4 with that of `f45a460`, whose only flow change is round 3's slew setting. A whole `make
+  signoff` of the head from an empty build folder was not run, so its time (target 5 hours) is not measured.
 - Sign-off does not judge reset-domain crossings, and zero-delay simulation does not show them. The project's
   check is the wrapper test, which makes the split at one register on each side (the sweep engine's `in_flight`
   and the snapshot output flags), not at every register that took the reset before the mend. It compares taken
@@ -77,21 +90,15 @@ The items below were open at release 1.0.1. `runs/release_open.rst` gives each w
   was read in the router's source, not traced, and the flow keeps the retry.
 - The tree stage inserted 14,111 hold buffers and 3,835 delay cells, and 7,637 of them serve endpoints that
   already met hold and were delayed only to the 15 ps margin (`runs/hold_buffers_cts.rst`).
-- Size is more than three times the planned 50,000 instances, with 190,509 cells without taps and fillers.
-- Macro paths are timed on the macros' typical-only view, so the worst bank read path (+18.1 ps, bank 3 macro 1)
-  is an estimate (`scripts/bank_read_slack.tcl`).
+- Size is more than three times the planned 50,000 instances, with 190,509 cells without taps and fillers
+  (172,664 on the head).
+- Macro paths are timed on the macros' typical-only view, so the worst bank read path (+18.1 ps, bank 3 macro 1;
+  +20.1 ps, bank 1 macro 0, on the head) is an estimate (`scripts/bank_read_slack.tcl`).
 - Port registers of `core_clk` lie up to 34.5 ps from the mean arrival at the slow corner, within 62.5 ps
-  (`scripts/port_clocks.tcl`).
-- Release 1.1's targets are not yet shown by a `make signoff` of the head. In the build of `acba527` the first
-  ECO round's reroutes in queue bank 4 took detours of two to three times their length, beside stacked leaves of
-  the placement's fanout trees, and left 60 slew misses. The head builds those trees only over 200 loads; this
-  was not routed (`runs/release_11_build.rst`).
-- In the same build sign-off read the `core_clk` port skew at 48.3 ps (limit 62.5, target no worse than 34.5 at
-  release 1.0.1): two port registers lay 48.7 and 45.3 ps before the mean (`header_address[12]`,
-  `config_out_data[2]`), and the tree stage moved none.
-- Power: sign-off's power check on the build of `acba527` read the block without macros at 22.87 mW (23.32 at
-  release 1.0.1), about 51.7 mW in all against 50.0; its clock network stayed at 7.74 mW. The head's sizing of
-  the tree's leaf and gated buffers is estimated at about 1.5 mW less, which was not run through sign-off.
+  (`scripts/port_clocks.tcl`); on the head, sign-off reads 47.0 ps (`config_out_data[30]`, after the mean).
+- In the build of `acba527` sign-off read the `core_clk` port skew at 48.3 ps (limit 62.5): two port registers
+  lay 48.7 and 45.3 ps before the mean (`header_address[12]`, `config_out_data[2]`), and the tree stage moved
+  none.
 - Scan stitching leaves the old constant net `scan_out[0]` in `3_2_stitch`. Placement removes it.
 - Three mutants survive the bench. Two are proved equivalent, and the third gives equal functional outputs only
   by a hand composition of two proofs, while a scan unload after a core reset still shows the changed word
