@@ -145,8 +145,12 @@ memory-tables:
 pin-table:
 	python3 scripts/pin_table.py --lef $(BUILD)/views/$(DESIGN).lef --run "$(MEMORY_RUN)" --out doc/pin_map.rst
 
-ci:
-	scripts/ci_steps.sh bench test-memories test-crossings synth floorplan pdn global stitch place early check-floorplan test-floorplan-check
+# The test command: three groups side by side, CI_THREADS threads each (15 cores in all at the default), the
+# memory views first, since the bench and the early sign-off both read them
+CI_THREADS ?= 5
+ci: $(MACRO_VIEWS)
+	scripts/ci_steps.sh $(CI_THREADS) "bench" "test-memories test-crossings" \
+	  "synth floorplan pdn global stitch place early check-floorplan test-floorplan-check"
 
 clean:
 	rm -rf $(BUILD)

@@ -114,7 +114,7 @@ under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the proj
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the memory set-up test, the reset crossing test, the flow through placement, the early sign-off on the placed database, and the floorplan check |
+| `make ci` | the test command, in three groups side by side at `CI_THREADS` (5) threads each: sign-off of lock, design, bench, mutants and coverage; the memory set-up test and the reset crossing test; the flow through placement, the early sign-off on the placed database, and the floorplan check |
 | `make test-crossings` | the bench's reset runs under `tests/reset_crossing_tb.sv`, which checks the reset crossings inside the design (`scripts/reset_crossing.sh`) |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/occupancy_monitor/` |
 | `make -f formal/formal.mk formal` | the formal proofs |
