@@ -18,13 +18,13 @@ the east edge, the keep-out in the northeast corner, and the pins by edge.
 Release 1.0.1 (commit `df63287`) is the latest release, signed off with SIGNOFF PASS and the release bars on one
 `make signoff` of `f420cbd`.
 
-The head's design is signed off: `make signoff-run` at `148d53f` gave SIGNOFF PASS (29 checks passed; frozen, antenna,
-levels, faults and record not applicable) on the layout of `7e3c2bf`, the last commit that changes the RTL or the
-constraints, built by `make signoff` from a clean checkout with its last two ECO rounds run at `f45a460`. The
-project's checks after it passed too. The head's figures below come from that run, and the committed views,
+The head is not signed off: its layout is `make signoff` of `7e3c2bf` with ECO rounds 3 and 4 run again at
+`f45a460`, and `make signoff-run` at `148d53f` gave SIGNOFF PASS on it (29 checks passed; frozen, antenna, levels,
+faults and record not applicable). `7e3c2bf` is the last commit that changes the RTL or the constraints. The
+project's checks after that run passed too. The head's figures below come from that run, and the committed views,
 `runs/signoff.csv`, `runs/cells_by_unit.rst` and the picture from its build (`runs/reset_crossings.rst`). No
-release has been made of it. The commits after `148d53f` change only the committed views, records and
-documents.
+release has been made of it. The commits after `148d53f` change the committed views, records, documents and CI,
+and nothing that `make signoff` builds.
 
 The head mends two RTL faults and one constraint reason (`runs/reset_crossings.rst`). Each domain now takes the
 other domain's reset only through a two-stage synchronizer, so no register takes it asynchronously, and the two
@@ -33,9 +33,9 @@ behind it. The bench (12 runs), `scripts/reset_crossing.sh` and the four-state r
 
 The head's back end is the one meant for release 1.1. Its first whole build, one `make signoff` of `acba527`,
 failed sign-off on `electrical` alone among the layout checks (`runs/release_11_build.rst`); the head builds the
-placement's fanout trees only on nets of more than 200 loads and sizes the tree's leaf and gated buffers for
-power, and its build above passed. It meets two of the six release 1.1 targets that go beyond the limits, the
-hold and repair buffer counts (table below). The release history is in `runs/release_history.rst`.
+placement's fanout trees only on nets of more than 200 loads and sizes the tree's leaf and gated buffers for power,
+and the sign-off run on its layout above passed. It meets two of the six release 1.1 targets that go beyond the
+limits, the hold and repair buffer counts (table below). The release history is in `runs/release_history.rst`.
 
 ## Targets
 
@@ -59,7 +59,7 @@ records. "Limit as now" means that release 1.1 keeps the sign-off limit.
 
 ## Open items
 
-The head's sign-off leaves these open:
+The head's layout and its sign-off run leave these open:
 
 - Fast-corner hold is met by +1.0 ps, the thinnest margin so far (release 1.0.1: +8.1 ps). The last ECO round
   repaired to +5.0 ps and lost 4 ps in routing.
